@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. integration.rst : rules for placing rmsc in the sensor chip
+.. ===========================================================================
+
+=======================
+rmsc Integration Notes
+=======================
+
+1. Placement
+============
+
+rmsc is a rectangular hard block with its long side to the south. The column
+readout abuts its south edge, and the CSI-2 output formatter sits below it
+across a routing channel. The register interface, clock, resets and test
+ports are on the north edge. Signals use Metal1 to Metal5 inside the block;
+the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to
+the chip.
+
+2. South Edge Pin Order
+=======================
+
+The pixel input occupies the west half of the centre of the south edge and
+the outputs the east half. Pins are placed in the order below, from west to
+east, which is the readout's and the formatter's order.
+
+======  ===================================================================
+Group   Order from west to east
+======  ===================================================================
+input   pix_valid, pix_sof, pix_sol, pix_eol, pix_eof, pix_data[0] ..
+        pix_data[23]
+output  out_valid, out_sof, out_sol, out_eol, out_eof, out_bayer[0] ..
+        out_bayer[23], out_white[0] .. out_white[23]
+======  ===================================================================
+
+3. Clocks
+=========
+
+``clk`` comes from the chip's clock tree; its budgets assume a driver no
+weaker than ``sg13g2_buf_8``. The block divides it by two into the register
+clock and forwards that clock at ``axil_clk``. The AXI4-Lite master must
+launch and capture on ``axil_clk``: the port budgets of 9.7 ns each way count
+from that pin.
+
+``axil_clk`` runs whenever ``rst_n`` or ``axil_rst_n`` is released and stops
+while both are low. A master that must configure the block before the pixel
+path starts can release ``axil_rst_n`` alone, program CTRL and EPSILON and
+release ``rst_n`` later.
+
+4. Input Stream Rules
+=====================
+
+The readout must keep the rules of section 4.1 of *rmsc Specification*:
+
+- ``pix_valid`` high on every clock of a line, with no gap;
+- every line of a frame of the same width, a multiple of 8 in 32..1920;
+- a height that is a multiple of 4 in 16..1280;
+- at least 64 clocks of line blanking;
+- at least 6 line periods of frame blanking, during which the block makes
+  its five flush rows.
+
+A broken rule sets a STATUS bit, and the block closes its output frame and
+waits for a later frame (section 4.3 of *rmsc Specification*).
+
+5. Port Budgets
+===============
+
+The budgets below are the specification's, at the slow corner, counted from
+the mean arrival of the block's clock at its port registers.
+
+===============  ================  ===========================================
+Ports            Budget            Outside
+===============  ================  ===========================================
+pix_*            input 3.9 ns      readout abuts; register at the pin
+out_*            output 4.4 ns     formatter across a channel, 50 fF
+s_axil_*         9.7 ns each way   against ``axil_clk``
+scan ports       8 ns each way     tester, shift at 25 MHz
+===============  ================  ===========================================
+
+6. Power
+========
+
+The block's supply pins VDD and VSS are its TopMetal1 straps, which run
+north to south. The chip's TopMetal2 straps, which run east to west, are
+assumed to cross them at a pitch of 180 um and to feed the block only at
+those crossings.
+
+The requirement allows 3% static IR drop per rail from the chip's supply to
+any cell. It is split between the levels, because their drops add: 2% for
+the block from its TopMetal1 pins to its cells, and 1% for the chip's
+TopMetal2 grid up to the crossings.
+
+7. Test
+=======
+
+Scan shift mode sets ``scan_en`` and ``test_mode`` high and runs ``clk`` at
+25 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+``test_mode`` holds the register-clock gate on, holds both reset
+synchronisers released and disables every SRAM. ``test_mode`` must be low in
+functional operation.

@@ -1,0 +1,359 @@
+.. ===========================================================================
+.. specification.rst : rmsc specification, floorplan and clocking
+.. ===========================================================================
+
+=====================================
+rmsc RGBW Guided-Filter Remosaic Engine
+=====================================
+
+1. Design
+=========
+
+rmsc converts the 4x4 RGBW mosaic of an automotive low-light sensor
+(1920 x 1280, 60 frames/s) into an RGGB Bayer mosaic and a full-resolution
+white plane. It sits between the column readout and the CSI-2 output
+formatter, takes two 12-bit pixels per clock and returns two Bayer pixels and
+two white pixels per clock at 103 MHz (206 Mpixel/s). The input cannot be
+stalled.
+
+The block is one flat level, ``rmsc``, in IHP SG13G2, with nine single-port
+SRAM macros. The colour of every output pixel is a local linear function of
+the white plane, fitted per colour over an 8 x 8 pixel window by a guided
+filter: gain = covariance / (white variance + epsilon) and
+offset = colour mean - gain x white mean.
+
+The ports and registers are specified in *rmsc Interface*; chip-level rules
+are in *rmsc Integration Notes*.
+
+2. Pixel Format and Mosaic
+==========================
+
+A frame has W columns and H rows. W is a multiple of 8 in 32..1920 and H a
+multiple of 4 in 16..1280. Pixel (y, x) is a 12-bit unsigned code. Pixels
+arrive in pairs (y, x) and (y, x+1) with x even; pair index p = x/2.
+
+Quad (qy, qx) = (y/2, x/2) is a 2 x 2 block of pixels. Each quad holds two
+white pixels on one diagonal and two samples of one colour on the other.
+
+The mosaic is set by the 3-bit pattern phase ``ph`` (CTRL.PHASE):
+
+- pixel (y, x) is white when (y + x + ph[0]) is even;
+- quad (qy, qx) has colour ``QC[(qy + ph[2]) mod 2][(qx + ph[1]) mod 2]``,
+  where QC = [[R, G], [G, B]].
+
+The output Bayer mosaic is RGGB whatever the phase: output pixel (y, x) has
+colour ``BC[y mod 2][x mod 2]``, BC = [[R, G], [G, B]].
+
+3. Processing
+=============
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift (floor
+division by a power of two). ``clamp(v, a, b)`` limits v to a..b.
+
+3.1 Edge Rule
+-------------
+
+An index outside the image is mirrored without repeating the edge:
+pixel row -1 reads row 1 and row H reads row H-2, and likewise for columns.
+This keeps the checkerboard. Quad indices map to the nearest index inside of
+the same parity: -1 to 1, -2 to 0, Q to Q-2 and Q+1 to Q-1, where Q is the
+number of quad rows (H/2) or columns (W/2).
+
+3.2 White Plane
+---------------
+
+A white pixel keeps its value. A colour pixel has four white neighbours
+l = (y, x-1), r = (y, x+1), u = (y-1, x), d = (y+1, x), mirrored at the
+edges. With dh = \|l - r\| and dv = \|u - d\|:
+
+============  ==============================
+Condition     White value Wp(y, x)
+============  ==============================
+dh < dv       (l + r + 1) >> 1
+dv < dh       (u + d + 1) >> 1
+dh = dv       (l + r + u + d + 2) >> 2
+============  ==============================
+
+3.3 Quad Statistics
+-------------------
+
+For each quad, Wq is the sum of its two white pixels and Cq the sum of its
+two colour samples (13 bits each, raw pixels, not the white plane).
+
+Corner (cy, cx), 0 <= cy <= H/2, 0 <= cx <= W/2, is the grid point at the
+top-left of quad (cy, cx). Its window is the 4 x 4 quads with rows
+cy-2..cy+1 and columns cx-2..cx+1, after the edge rule of 3.1. For each
+colour k the sums run over the window's quads of colour k, a mirrored quad
+counted once for each position it fills:
+
+=========  ======================  ===========
+Sum        Definition              Width
+=========  ======================  ===========
+N_k        4 for R and B, 8 for G  constant
+SW         sum of Wq               16 bits
+SC         sum of Cq               16 bits
+SWW        sum of Wq x Wq          30 bits
+SWC        sum of Wq x Cq          30 bits
+=========  ======================  ===========
+
+3.4 Solver
+----------
+
+For each corner and colour, with N = N_k and eps = EPSILON.VALUE:
+
+.. code-block:: text
+
+   var = N*SWW - SW*SW                  (0 .. 2^33)
+   cov = N*SWC - SW*SC                  (signed)
+   D   = var + 4*N*N*eps
+
+var and cov are 4N^2 times the pixel-unit variance and covariance, so eps is
+in pixel-unit code^2.
+
+Gain ``g`` is 10-bit two's complement with 8 fraction bits (-2.0 .. 1.996):
+
+.. code-block:: text
+
+   if D == 0:            g = 0
+   else:
+     s  = max(0, bitlength(D) - 16)
+     Dn = D >> s
+     An = |cov| >> s
+     if An >= 2*Dn:      m = 512
+     else:               q = floor(An * 512 / Dn)        (10 bits)
+                         m = (q + 1) >> 1
+     g = min(m, 511)   if cov >= 0
+     g = -m            if cov <  0
+
+The zero-divisor rule (g = 0 where D = 0) holds for EPSILON = 0 on a flat
+window, where any divider would otherwise return its largest quotient.
+
+Offset is stored as an 11-bit unsigned code v, biased about the white
+mid-scale 2048 so that gains within +-1 never saturate it. It stands for
+o = 4v - 2048 (-2048 .. 6140):
+
+.. code-block:: text
+
+   num = 256*SC - g*(SW - 4096*N) + 512*N*2050
+   v   = clamp(num >> (11 + log2(N)), 0, 2047)
+
+which is round((SC/(2N) - g/256 * (SW/(2N) - 2048) + 2048) / 4). The offset
+uses the rounded and saturated g, so the gain's rounding error is
+compensated at the window mean.
+
+3.5 Apply
+---------
+
+Output pixel (y, x) lies in quad (qy, qx) = (y/2, x/2) and has output colour
+k = BC[y mod 2][x mod 2]. Its four corners are (qy, qx), (qy, qx+1),
+(qy+1, qx) and (qy+1, qx+1). With Sg the sum of their four gains of colour k
+(12-bit signed) and Sv the sum of their four offset codes (13 bits):
+
+.. code-block:: text
+
+   out_bayer(y, x) = clamp(((Sg * (Wp(y, x) - 2048) + 512) >> 10) + Sv - 2048, 0, 4095)
+   out_white(y, x) = Wp(y, x)
+
+In bypass (CTRL.BYPASS = 1) out_bayer carries the input mosaic, raw(y, x),
+with the same timing. out_white is the white plane in both modes.
+
+3.6 Worked Cases
+----------------
+
+The table gives closed-form outputs that the model's unit tests check.
+
+=====================================================  ============  ==========
+Frame                                                  EPSILON       out_bayer
+=====================================================  ============  ==========
+flat, white 1000, colour 600                           > 0           600
+flat, white 4095, colour 4095                          > 0           4095
+flat, white 4095 (clipped), colour 2000                0             2000
+red edge: white 3900 / red 900 beside 3100 / 1700      1             900, 1700
+=====================================================  ============  ==========
+
+In the last case var = 160000 x 4N^2 and cov = -160000 x 4N^2, so g = -256,
+and o = 1300 + 1452 = 2752, well inside the offset range.
+
+4. Stream Timing
+================
+
+4.1 Input
+---------
+
+``pix_valid`` is high on every clock from the pair with ``pix_sol`` to the
+pair with ``pix_eol``, and low in line blanking. ``pix_sof`` comes with
+``pix_sol`` on the first pair of row 0, and ``pix_eof`` with ``pix_eol`` on
+the last pair of row H-1. Markers are read only when ``pix_valid`` is high.
+The frame size is taken from the markers of each frame: W from its first
+line, H from the line count at ``pix_eof``.
+
+Line blanking (clocks with ``pix_valid`` low between ``pix_eol`` and the next
+``pix_sol``) is at least 64 clocks. Frame blanking, from ``pix_eof`` to the
+next ``pix_sof``, is at least 6 line periods.
+
+4.2 Output
+----------
+
+Output row y = r - 5 leaves during input row r. Input rows 0..4 produce no
+output. After ``pix_eof`` the block makes five flush rows (virtual input rows
+H..H+4) with the period and length of the last input line, during which
+output rows H-5..H-1 leave.
+
+Each output pair (y, p) leaves exactly L clocks after input pair (y + 5, p),
+for a flush row counted from the virtual row's timing. L is the same for
+every row, column and DIV_QBITS value, and the requirement is L <= 30.
+``out_valid`` is high for each pair of an output row and low otherwise;
+``out_sof`` marks the first pair of row 0, ``out_sol`` and ``out_eol`` the
+first and last pair of each row, ``out_eof`` the last pair of row H-1.
+
+4.3 Errors
+----------
+
+Each error sets a sticky bit of STATUS:
+
+==========  ===========================================================
+Bit         Cause
+==========  ===========================================================
+MARKER      a gap (``pix_valid`` low) inside a line; ``pix_sol`` inside a
+            line; a valid pair outside a line; ``pix_sol`` with no frame
+            open; ``pix_sof`` inside a frame
+SIZE        a line whose width differs from the first line's; a first line
+            whose width is not a multiple of 8 in 32..1920; a height at
+            ``pix_eof`` that is not a multiple of 4 in 16..1280, or more
+            than 1280 lines
+BLANKING    fewer than 64 clocks of line blanking
+FLUSH       a valid pair (``pix_sof`` included) during the five flush rows
+==========  ===========================================================
+
+MARKER, SIZE and BLANKING abort the frame. The output row in progress, if
+any, completes at its normal length with unspecified values; the block then
+closes the output frame with one clock of ``out_eof`` while ``out_valid`` is
+low. If no output row had left yet, nothing is sent. A FLUSH error leaves the
+frame being flushed intact: its rows and ``out_eof`` leave normally.
+
+After any error the block discards input until a ``pix_sof`` that comes at
+least 6 line periods after the error. An earlier ``pix_sof`` is discarded
+without a further error. FRAME_COUNT counts only frames that end normally.
+
+5. Clocks, Resets and Modes
+===========================
+
+========  ====================================================  ===========
+Clock     Source                                                Frequency
+========  ====================================================  ===========
+clk       port ``clk``                                          103 MHz
+aclk      clock gate of ``rmsc_clkdiv``, enabled every second    51.5 MHz
+          ``clk`` cycle
+aclk_fwd  ``aclk`` forwarded at port ``axil_clk``               51.5 MHz
+========  ====================================================  ===========
+
+``aclk`` rises on every second rising edge of ``clk`` and is high for half a
+``clk`` period. Crossings between ``clk`` and ``aclk`` are synchronous and
+single-cycle. A signal from ``clk`` to ``aclk`` is a level held for at least
+two ``clk`` cycles. A one-cycle ``aclk`` pulse into ``clk`` (the STATUS clear)
+is acted on in only one of its two ``clk`` cycles, the one in which the
+divider's phase shows that ``aclk`` rises next, and a set in that cycle wins
+over the clear.
+
+Every reset is asserted asynchronously and released through a two-flop
+synchroniser on its own clock:
+
+==================  ==============================  =======================
+Synchroniser        Input                           Resets
+==================  ==============================  =======================
+core                ``rst_n``                       pixel pipeline, status,
+                                                    counters (``clk``)
+register file       ``axil_rst_n``                  AXI4-Lite slave and
+                                                    registers (``aclk``)
+divider             ``rst_n`` OR ``axil_rst_n``     ``rmsc_clkdiv`` only
+==================  ==============================  =======================
+
+``aclk`` therefore runs whenever either reset pin is released and stops only
+while both are low. Registers that the other domain reads (CTRL and EPSILON
+into the core; STATUS and FRAME_COUNT into the register file) and the logic
+that writes them take a synchronous reset from the synchroniser's output
+delayed by two more flip-flops of their own clock, so that the asynchronous
+assertion never reaches them near a clock edge. The same delayed reset holds
+the AXI4-Lite ready signals low and gates the shadow load of 5.1.
+
+5.1 Shadow Copy
+---------------
+
+The core copies CTRL and EPSILON at every accepted ``pix_sof``, only while
+the register file is out of reset, and uses the copy for the whole frame.
+The copy resets to CTRL = 0 and EPSILON = 0x0010 with ``rst_n`` and keeps its
+value while ``axil_rst_n`` is low.
+
+5.2 Modes
+---------
+
+=======  ==========  ============  ==========================================
+Mode     scan_en     test_mode     Clock
+=======  ==========  ============  ==========================================
+func     0           0             ``clk`` 103 MHz
+shift    1           1             ``clk`` 25 MHz; the divider's gate is held
+                                   on, the resets are held released and every
+                                   SRAM's ``A_MEN`` is held low
+=======  ==========  ============  ==========================================
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by
+placement; no chain ends on a synchroniser's first stage. Clock gates
+(``rmsc_cg``) turn off each unit's pipeline outside its active part of the
+line; the statistics unit and the solver lanes are also off in even input
+rows. Their test enable is ``scan_en``.
+
+6. Memories
+===========
+
+=====================  =================================  ==========================================
+Instances              Macro                              Content
+=====================  =================================  ==========================================
+u_raw0 .. u_raw5       RM_IHPSG13_1P_512x64_c2_bm_bist    one raw row each; word w holds pixels
+                                                          4w..4w+3 in bits [47:0], pixel 4w in
+                                                          [11:0]
+u_qmean                RM_IHPSG13_1P_512x64_c2_bm_bist    quad row c-2: word k holds Wq, Cq of quads
+                                                          2k and 2k+1 in bits [51:0]
+u_coef0, u_coef1       RM_IHPSG13_1P_1024x64_c2_bm_bist   one corner row each, in turn: word cx holds
+                                                          {g, v} of R in [20:0], G in [41:21] and B
+                                                          in [62:42], g in the upper 10 bits
+=====================  =================================  ==========================================
+
+Raw rows are read every second clock (all six together) and written on the
+other clock, row r over row r-6 after that word's read. u_qmean is read
+(quad row c-2) and written (quad row c-1) in odd input rows. Corner row c is
+written into u_coef[c mod 2] during input row 2c+3, and forwarded to apply in
+that row; every other corner read comes from the memories. Each read is
+taken into a flip-flop at the macro pins with no logic before it.
+
+7. Units
+========
+
+==============  ======================================================================
+Unit            Function
+==============  ======================================================================
+rmsc            top: instances and wiring
+rmsc_clkdiv     ``aclk`` gate and its phase
+rmsc_rst_sync   reset synchroniser with test bypass, one per domain
+rmsc_cg         clock gate wrapper (``sg13g2_slgcp_1``)
+rmsc_sram_*     SRAM wrappers: BIST pins tied off, ``A_DLY`` tied to 1
+rmsc_regs       AXI4-Lite slave and registers
+rmsc_in         input register, marker checks, line and frame counters, line
+                timer, flush rows, status
+rmsc_linebuf    six raw rows: packing, write of row r over row r-6, reads
+rmsc_wint       white plane, two pixels a clock
+rmsc_qstat      quad sums, products, window sums per colour
+rmsc_solver     var, cov, epsilon, divider (``rmsc_div``), offset; three lanes
+rmsc_coefbuf    two corner rows in turn, forwarding of the row being solved
+rmsc_apply      corner means, gain x white + offset, clamp, bypass select
+rmsc_out        output registers and markers
+==============  ======================================================================
+
+Corner row c is solved during input row 2c+3, one corner per clock in each
+lane, W/2+1 corners, so the last corner is solved in blanking. The pipeline
+runs from a line timer started at ``pix_sol`` (or at a flush row's virtual
+start), not from ``pix_valid``, so it runs the border columns after
+``pix_eol``. Every stage carries its own row context with its data.
+
+The divider produces DIV_QBITS quotient bits per stage (2 to 4, 3 chosen).
+The solver pads its latency to that of DIV_QBITS = 2, so L does not depend
+on it.
