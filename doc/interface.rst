@@ -114,13 +114,16 @@ Event                       Behaviour
                             markers are low; the registers on ``aclk`` keep
                             their values and the AXI4-Lite port keeps working
 ``rst_n`` released          input is ignored until the first ``pix_sof`` that
-                            arrives 4 or more clocks after the release
+                            arrives 16 or more clocks after the release, so
+                            that the register clock has started and the
+                            register file's reset has acted before the shadow
+                            load
 ``axil_rst_n`` low          CTRL and EPSILON return to their reset values;
                             AWREADY, WREADY, ARREADY, BVALID and RVALID are
                             low; the core keeps its shadow copy and runs on
 ``axil_rst_n`` released     the AXI4-Lite port accepts nothing for the first
                             4 ``aclk`` cycles; an access presented in the
-                            first cycle after the release waits and then
-                            completes normally
+                            first cycle after the release waits, is accepted
+                            in the fifth cycle and completes normally
 both low                    ``axil_clk`` stops
 ==========================  ===================================================

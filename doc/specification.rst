@@ -174,6 +174,30 @@ red edge: white 3900 / red 900 beside 3100 / 1700      1             900, 1700
 In the last case var = 160000 x 4N^2 and cov = -160000 x 4N^2, so g = -256,
 and o = 1300 + 1452 = 2752, well inside the offset range.
 
+3.7 Accuracy
+------------
+
+The gain format was chosen from the model's error against a real-valued
+guided filter on the project's test frames (runs/model_accuracy.txt, made by
+model/accuracy.py). The table gives RMS and largest error in output codes
+over 11,808 output pixels.
+
+==============  ==============  ======================  ======================  ============
+Gain fraction   Gain range      Against real filter     Against real filter     Gains at
+bits                                                    with gain clamped       limit
+==============  ==============  ======================  ======================  ============
+7               -4.0 .. 3.99    81.3 / 2252             38.3 / 942              1.8%
+8               -2.0 .. 1.996   120.4 / 2487            0.87 / 5.9              6.1%
+9               -1.0 .. 0.998   175.5 / 2772            0.78 / 3.4              25.9%
+==============  ==============  ======================  ======================  ============
+
+With 8 fraction bits the rounding of gain and offset costs under one code
+RMS, and no offset saturates. With 7 bits 0.55% of the offsets saturate and
+cost 38 codes RMS even where the gain is in range. The remaining error at 8
+bits comes from windows that need a gain beyond +-2, which the test frames
+hold in unusual numbers (small saturated colour patches on a nearly flat
+white). The 4-code offset step alone costs 0.73 codes RMS.
+
 4. Stream Timing
 ================
 
@@ -251,9 +275,10 @@ aclk_fwd  ``aclk`` forwarded at port ``axil_clk``               51.5 MHz
 ``clk`` period. Crossings between ``clk`` and ``aclk`` are synchronous and
 single-cycle. A signal from ``clk`` to ``aclk`` is a level held for at least
 two ``clk`` cycles. A one-cycle ``aclk`` pulse into ``clk`` (the STATUS clear)
-is acted on in only one of its two ``clk`` cycles, the one in which the
-divider's phase shows that ``aclk`` rises next, and a set in that cycle wins
-over the clear.
+is acted on in only the first of its two ``clk`` cycles, the one at whose
+end ``aclk`` does not rise (``aclk_rise_next`` of the divider is low), and a
+set in that cycle wins over the clear. An error set in either cycle
+therefore stays readable.
 
 Every reset is asserted asynchronously and released through a two-flop
 synchroniser on its own clock:

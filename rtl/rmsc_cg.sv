@@ -1,0 +1,19 @@
+// ===========================================================================
+// rmsc_cg.sv : clock gate wrapper with test enable
+// ===========================================================================
+
+module rmsc_cg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_enable)
+  );
+
+endmodule

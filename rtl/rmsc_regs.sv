@@ -1,0 +1,214 @@
+// ===========================================================================
+// rmsc_regs.sv : AXI4-Lite slave and control registers
+// ===========================================================================
+
+module rmsc_regs (
+  input  logic        aclk,
+  input  logic        reset_n,
+  input  logic        reset_delayed_n,
+
+  // AXI4-Lite slave, protection bits ignored
+  input  logic [11:0] s_axil_awaddr,
+  input  logic [2:0]  s_axil_awprot,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic [2:0]  s_axil_arprot,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+
+  // Core status
+  input  logic [3:0]  core_status,
+  input  logic        core_busy,
+  input  logic [15:0] core_frame_count,
+
+  // Core controls
+  output logic        ctrl_bypass,
+  output logic [2:0]  ctrl_phase,
+  output logic [15:0] epsilon,
+  output logic        regs_ready,
+  output logic [3:0]  status_clear
+);
+
+  // Register map
+  localparam logic [9:0]  WORD_ID          = 10'd0;
+  localparam logic [9:0]  WORD_CTRL        = 10'd1;
+  localparam logic [9:0]  WORD_EPSILON     = 10'd2;
+  localparam logic [9:0]  WORD_STATUS      = 10'd3;
+  localparam logic [9:0]  WORD_FRAME_COUNT = 10'd4;
+
+  localparam logic [31:0] ID_VALUE         = "RMSC";
+  localparam logic [15:0] EPSILON_RESET    = 16'h0010;
+
+  localparam logic [1:0]  RESPONSE_OKAY    = 2'b00;
+  localparam logic [1:0]  RESPONSE_SLVERR  = 2'b10;
+
+  logic [9:0]  write_word;
+  logic [9:0]  read_word;
+  logic        write_request;
+  logic        write_ready;
+  logic        write_accept;
+  logic        write_mapped;
+  logic        bvalid;
+  logic        read_request;
+  logic        read_ready;
+  logic        read_accept;
+  logic        read_mapped;
+  logic        rvalid;
+  logic [31:0] read_data;
+
+  assign write_word = s_axil_awaddr[11:2];
+  assign read_word  = s_axil_araddr[11:2];
+
+  // Write handshake
+  // The request flip-flops have no reset. They are loaded every cycle and
+  // are kept off the port by reset_delayed_n while the register file is in
+  // reset, so the readies rise in the fifth cycle after the release.
+  assign write_ready  = write_request & reset_delayed_n;
+  assign write_accept = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign write_mapped = write_word <= WORD_FRAME_COUNT;
+
+  always_ff @(posedge aclk) begin
+    write_request <= s_axil_awvalid & s_axil_wvalid & !write_ready & !bvalid;
+  end
+
+  // Write response
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      bvalid <= 1'b0;
+    end else if (write_accept) begin
+      bvalid <= 1'b1;
+    end else if (s_axil_bready) begin
+      bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      s_axil_bresp <= RESPONSE_OKAY;
+    end else if (write_accept) begin
+      s_axil_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
+    end
+  end
+
+  // Read handshake
+  assign read_ready  = read_request & reset_delayed_n;
+  assign read_accept = read_ready & s_axil_arvalid;
+
+  always_ff @(posedge aclk) begin
+    read_request <= s_axil_arvalid & !read_ready & !rvalid;
+  end
+
+  // Read response
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      rvalid <= 1'b0;
+    end else if (read_accept) begin
+      rvalid <= 1'b1;
+    end else if (s_axil_rready) begin
+      rvalid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    read_data   = 32'd0;
+    read_mapped = 1'b1;
+    case (read_word)
+      WORD_ID: begin
+        read_data = ID_VALUE;
+      end
+      WORD_CTRL: begin
+        read_data[0]   = ctrl_bypass;
+        read_data[3:1] = ctrl_phase;
+      end
+      WORD_EPSILON: begin
+        read_data[15:0] = epsilon;
+      end
+      WORD_STATUS: begin
+        read_data[3:0] = core_status;
+        read_data[8]   = core_busy;
+      end
+      WORD_FRAME_COUNT: begin
+        read_data[15:0] = core_frame_count;
+      end
+      default: begin
+        read_mapped = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      s_axil_rresp <= RESPONSE_OKAY;
+    end else if (read_accept) begin
+      s_axil_rresp <= read_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (read_accept) begin
+      s_axil_rdata <= read_data;
+    end
+  end
+
+  // Handshake outputs
+  // reset_n asserts asynchronously, so these ports fall as soon as
+  // axil_rst_n falls, also while aclk is stopped. The handshake state
+  // behind them, and every register the core reads, resets synchronously.
+  assign s_axil_awready = write_ready & reset_n;
+  assign s_axil_wready  = write_ready & reset_n;
+  assign s_axil_bvalid  = bvalid & reset_n;
+  assign s_axil_arready = read_ready & reset_n;
+  assign s_axil_rvalid  = rvalid & reset_n;
+
+  // CTRL
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      ctrl_bypass <= 1'b0;
+      ctrl_phase  <= 3'd0;
+    end else if (write_accept && write_word == WORD_CTRL && s_axil_wstrb[0]) begin
+      ctrl_bypass <= s_axil_wdata[0];
+      ctrl_phase  <= s_axil_wdata[3:1];
+    end
+  end
+
+  // EPSILON
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      epsilon <= EPSILON_RESET;
+    end else if (write_accept && write_word == WORD_EPSILON) begin
+      if (s_axil_wstrb[0]) begin
+        epsilon[7:0] <= s_axil_wdata[7:0];
+      end
+      if (s_axil_wstrb[1]) begin
+        epsilon[15:8] <= s_axil_wdata[15:8];
+      end
+    end
+  end
+
+  // STATUS clear pulse
+  always_ff @(posedge aclk) begin
+    if (write_accept && write_word == WORD_STATUS && s_axil_wstrb[0]) begin
+      status_clear <= s_axil_wdata[3:0];
+    end else begin
+      status_clear <= 4'd0;
+    end
+  end
+
+  // Register file out of reset
+  always_ff @(posedge aclk) begin
+    regs_ready <= reset_delayed_n;
+  end
+
+endmodule
