@@ -114,10 +114,10 @@ Event                       Behaviour
                             markers are low; the registers on ``aclk`` keep
                             their values and the AXI4-Lite port keeps working
 ``rst_n`` released          input is ignored until the first ``pix_sof`` that
-                            arrives 16 or more clocks after the release, so
-                            that the register clock has started and the
-                            register file's reset has acted before the shadow
-                            load
+                            arrives 20 or more clocks after the release; one
+                            in the first 16 clocks is always ignored. The
+                            register clock has then started and the register
+                            file's reset has acted before the shadow load
 ``axil_rst_n`` low          CTRL and EPSILON return to their reset values;
                             AWREADY, WREADY, ARREADY, BVALID and RVALID are
                             low; the core keeps its shadow copy and runs on
