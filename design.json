@@ -5,9 +5,10 @@
     "rtl/rmsc_cg.sv",
     "rtl/rmsc_rst_sync.sv",
     "rtl/rmsc_clkdiv.sv",
+    "rtl/rmsc_regs.sv",
     "rtl/rmsc_sram_512x64.sv",
     "rtl/rmsc_sram_1024x64.sv",
-    "rtl/rmsc_regs.sv",
+    "rtl/rmsc_delay.sv",
     "rtl/rmsc_in.sv",
     "rtl/rmsc_linebuf.sv",
     "rtl/rmsc_wint.sv",
@@ -21,17 +22,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.708, "target_ns": 9.708}
+    {
+      "port": "clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axil_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rmsc_tb",
-    "files": ["tb/rmsc_tb.sv"],
+    "files": [
+      "tb/rmsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -50,9 +67,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rmsc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rmsc_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rmsc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
