@@ -223,9 +223,12 @@ output. After ``pix_eof`` the block makes five flush rows (virtual input rows
 H..H+4) with the period and length of the last input line, during which
 output rows H-5..H-1 leave.
 
-Each output pair (y, p) leaves exactly L clocks after input pair (y + 5, p),
-for a flush row counted from the virtual row's timing. L is the same for
-every row, column and DIV_QBITS value, and the requirement is L <= 30.
+Each output pair (y, p) leaves exactly L = 27 clocks after input pair
+(y + 5, p), for a flush row counted from the virtual row's timing. L counts
+from the rising edge of ``clk`` that samples the input pair at the ports to
+the rising edge at which the formatter samples the output pair. It is the
+same for every row, column and DIV_QBITS value, and the requirement is
+L <= 30.
 ``out_valid`` is high for each pair of an output row and low otherwise;
 ``out_sof`` marks the first pair of row 0, ``out_sol`` and ``out_eol`` the
 first and last pair of each row, ``out_eof`` the last pair of row H-1.

@@ -1443,6 +1443,7 @@ module rmsc_tb;
     plan_add("clip_eps0", LINE_BLANKING);
     plan_add("edge_red", LINE_BLANKING);
     plan_add("eps_max", LINE_BLANKING);
+    plan_add("contrast", LINE_BLANKING);
     reset_both();
     run_plan();
   endtask

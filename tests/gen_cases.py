@@ -206,6 +206,29 @@ def red_edge_frame(width, height, phase):
     return raw
 
 
+def contrast_frame(width, height, phase, seed):
+    """Blocks of 8 x 8 pixels whose contrast doubles from block to block.
+
+    White and colour vary together about mid-scale with a gain of its own in
+    each block, so the solver's divisor takes every bit length from a few
+    bits to its largest in every lane.
+    """
+    raw = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            block = (y // 8) * (width // 8) + x // 8
+            amplitude = 1 << (block % 12)
+            swing = amplitude if hash_value(seed, y, x) & 1 else -amplitude
+            if rmsc_model.is_white(y, x, phase):
+                row.append(clip(2048 + swing))
+            else:
+                gain_eighths = hash_range(seed + 1, block, 0, -12, 12)
+                row.append(clip(2048 + swing * gain_eighths // 8 + hash_range(seed + 2, y, x, -4, 4)))
+        raw.append(row)
+    return raw
+
+
 def textured_frame(width, height, phase, seed, noise=24):
     return sample_mosaic(textured_scene(width, height, seed), width, height, phase, seed, noise)
 
@@ -226,6 +249,7 @@ def case_list():
         ("eps_max", 64, 20, 6, 0, 0xFFFF, lambda: textured_frame(64, 20, 6, 2)),
         ("medium", 128, 32, 5, 0, 100, lambda: textured_frame(128, 32, 5, 3)),
         ("odd_size", 40, 20, 2, 0, 4, lambda: textured_frame(40, 20, 2, 4)),
+        ("contrast", 96, 32, 0, 0, 0, lambda: contrast_frame(96, 32, 0, 8)),
         ("full_width", 1920, 16, 0, 0, 16, lambda: textured_frame(1920, 16, 0, 5)),
         ("full_width_b", 1920, 16, 4, 0, 16, lambda: textured_frame(1920, 16, 4, 6, 64)),
     ]
