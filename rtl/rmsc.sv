@@ -5,7 +5,7 @@
 module rmsc
   import rmsc_pkg::*;
 #(
-  parameter int DIV_QBITS = 3
+  parameter int DIV_QBITS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,148 @@
+# ===========================================================================
+# place.tcl : design repair, detailed placement, congestion and timing
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage stitched
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Transitions are repaired to 1.0 ns, below the specification's 1.2 ns, so
+# that the later stepping's 0.8 ns is in reach of a small ECO. Long wires,
+# such as the raw rows' common address to the far stack, get repeaters.
+estimate_parasitics -placement
+set_max_transition $::env(REPAIR_SLEW) [current_design]
+
+# Scan enable and test mode are constant in both modes, so the resizer would
+# leave their fanout of thousands unbuffered: their case analysis is lifted
+# for the repair
+set static_ports [get_ports {scan_en test_mode}]
+proc repair_electrical {} {
+  unset_case_analysis $::static_ports
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+  set_case_analysis 0 $::static_ports
+}
+
+repair_electrical
+
+# Setup repair on the placement estimate: the fanout trees that the
+# resizer builds under the kit's fanout limit of 8 are slow until sized.
+# A second electrical pass then mends what the sizing changed.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_electrical
+
+set_max_transition 1.2 [current_design]
+
+# ---------------------------------------------------------------------------
+# Detailed placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+
+utl::teeStringBegin
+check_placement -verbose
+set placement_findings [utl::teeStringEnd]
+if {[regexp {FAIL|ERROR} $placement_findings]} {
+  utl::error FLW 70 "placement is not legal"
+}
+
+# ---------------------------------------------------------------------------
+# Congestion
+# ---------------------------------------------------------------------------
+
+# The router writes its report only when it leaves overflow
+file delete $report_dir/congestion.rpt
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+
+# Overflow in total and in each macro's pin channel, the strip between its
+# pin edge and the next macro or the core edge below it
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set macros [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set inst } else { continue }
+}]
+set channels {}
+foreach macro $macros {
+  set box    [$macro getBBox]
+  set bottom [$core yMin]
+  foreach other $macros {
+    set below [$other getBBox]
+    if {[$below yMax] <= [$box yMin] && [$below xMin] < [$box xMax] && [$box xMin] < [$below xMax]} {
+      set bottom [expr {max($bottom, [$below yMax])}]
+    }
+  }
+  dict set channels [$macro getName] [list [$box xMin] $bottom [$box xMax] [$box yMin]]
+}
+
+set total_overflow 0
+set channel_overflow [dict map {name area} $channels {expr 0}]
+set channel [open [expr {[file exists $report_dir/congestion.rpt] ? "$report_dir/congestion.rpt" : "/dev/null"}]]
+while {[gets $channel line] >= 0} {
+  if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
+    continue
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    set total_overflow [expr {$total_overflow + $overflow}]
+    set x [expr {($x1 + $x2) / 2 * $dbu}]
+    set y [expr {($y1 + $y2) / 2 * $dbu}]
+    dict for {name area} $channels {
+      lassign $area left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        dict incr channel_overflow $name $overflow
+      }
+    }
+  }
+}
+close $channel
+
+set summary [open $report_dir/congestion_summary.rpt w]
+puts $summary [format "%-28s %8d" "overflow, whole block" $total_overflow]
+dict for {name overflow} $channel_overflow {
+  puts $summary [format "%-28s %8d" "channel of $name" $overflow]
+}
+close $summary
+
+# ---------------------------------------------------------------------------
+# Timing at the slow corner
+# ---------------------------------------------------------------------------
+
+# Wires estimated from placement with the kit's resistance and capacitance
+# per micron; the global route's detours in congested spots are left out
+estimate_parasitics -placement
+
+set timing_report $report_dir/placed_timing.rpt
+report_worst_slack -max -digits 3 > $timing_report
+report_tns -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area >> $timing_report
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+set height     [expr {double([[[ord::get_db_block] getDieArea] dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set resolution [expr {$height / 1200}]
+
+save_image -resolution $resolution \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  $report_dir/placed_layout.png
+
+save_image -resolution $resolution \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  $report_dir/placed_congestion.png
+
+write_stage placed
+write_verilog $build_dir/placed.v

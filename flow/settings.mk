@@ -1,0 +1,121 @@
+# ===========================================================================
+# settings.mk : flow settings of rmsc by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+PDK_ROOT                ?= /opt/pdk
+FLOW_HOME               ?= /opt/orfs/flow
+
+PLATFORM_DIR            := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR                := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS             := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+TECH_LEF                := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF                := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS              := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+SLOW_CELL_LIB           := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_MACRO_LIBS         := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+SETRC_TCL               := $(PLATFORM_DIR)/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+TOP                     := rmsc
+RTL_LIST                ?= rtl/rmsc.f
+DIV_QBITS               ?= 2
+CLOCK_PERIOD            := 9.708
+SDC_FUNC                := constraints/rmsc_func.sdc
+SDC_SHIFT               := constraints/rmsc_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Clock gates only where the RTL instances them; the rest as the kit's flow settings leave them out
+DONT_USE_CELLS          := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# abc: ABC's own delay script; map: one choice pass and mapping with sizing
+ABC_SCRIPT              ?= abc
+ABC_DRIVER_CELL         := sg13g2_buf_4
+ABC_LOAD_FF             := 6
+TIEHI_CELL_AND_PORT     := sg13g2_tiehi L_HI
+TIELO_CELL_AND_PORT     := sg13g2_tielo L_LO
+MIN_BUF_CELL_AND_PORTS  := sg13g2_buf_1 A X
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+CORE_UTILIZATION        := 0.53
+CORE_ASPECT             := 1.5
+# Margins on the site and row grids
+CORE_MARGIN_X           := 10.08
+CORE_MARGIN_Y           := 11.34
+TIE_MAX_FANOUT          := 8
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+WEST_STACK              := u_raw0 u_raw1 u_raw2 u_qmean u_coef0
+EAST_STACK              := u_raw3 u_raw4 u_raw5 u_coef1
+CHANNEL_MIN             := 60
+CHANNEL_MAX             := 100
+MACRO_HALO              := 2.0
+ROW_MIN_WIDTH           := 14
+CHANNEL_DENSITY         := 15
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+SCAN_CHAINS             := 8
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+RAIL_WIDTH              := 0.44
+RAIL_VIA_COLUMNS        := 4
+STRAP5_WIDTH            := 2.0
+STRAP5_PITCH            := 60.48
+MACRO_STRAP5_WIDTH      := 2.0
+MACRO_STRAP5_PITCH      := 20.0
+STRAPT1_WIDTH           := 6.0
+STRAPT1_PITCH           := 90.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+PIN_LAYER_SOUTH         := Metal2
+PIN_LAYER_NORTH         := Metal2
+PIN_PITCH_SOUTH         := 8.64
+PIN_PITCH_NORTH         := 4.8
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_DENSITY           := 0.42
+ROUTING_ADJUSTMENT      := 0.30
+REPAIR_SLEW             := 1.0
+MAX_WIRE_LENGTH         := 400
+SETUP_MARGIN            := 0.05
+SIGNAL_LAYERS           := Metal2-Metal5
+CLOCK_LAYERS            := Metal2-Metal5
+THREADS                 := 8
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+UTILIZATION_TOLERANCE   := 0.5
+DENSITY_BIN             := 50
+CENTRE_DENSITY_MAX      := 65
+CHAIN_IMBALANCE         := 0.02
