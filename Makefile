@@ -192,3 +192,5 @@ early: $(BUILD_DIR)/placed.odb
 
 clean:
 	rm -rf $(BUILD_DIR)/synth* $(BUILD_DIR)/*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+
+include flow/ci.mk

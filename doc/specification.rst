@@ -382,6 +382,96 @@ runs from a line timer started at ``pix_sol`` (or at a flush row's virtual
 start), not from ``pix_valid``, so it runs the border columns after
 ``pix_eol``. Every stage carries its own row context with its data.
 
-The divider produces DIV_QBITS quotient bits per stage (2 to 4, 3 chosen).
-The solver pads its latency to that of DIV_QBITS = 2, so L does not depend
-on it.
+The divider produces DIV_QBITS quotient bits per stage (2 to 4, 2 chosen
+in section 8). The solver pads its latency to that of DIV_QBITS = 2, so L
+does not depend on it.
+
+8. Size
+=======
+
+The cells of each unit were counted at the first synthesis for each
+DIV_QBITS value (``make synth DIV_QBITS=N``, cells per module in the
+synthesis report). The table gives the three solver lanes together.
+
+==================  ===========  ===========  ===========
+Unit                2 bits       3 bits       4 bits
+==================  ===========  ===========  ===========
+rmsc_solver (x3)    16,391       16,415       16,376
+rmsc_div (x3)       4,620        5,910        8,091
+rmsc_qstat          12,278       12,272       12,252
+rmsc_apply          3,076        3,062        3,062
+rmsc_linebuf        1,293        1,293        1,293
+rmsc_in             1,231        1,224        1,205
+rmsc_wint           859          859          859
+delay lines         848          848          848
+rmsc_coefbuf        531          531          531
+other units         376          376          376
+total               41,503       42,790       44,893
+==================  ===========  ===========  ===========
+
+DIV_QBITS = 2 comes nearest the requirements' estimate of 31,000 cells and
+is chosen. No value comes within 10% of it, so the planned size is
+corrected to 41,500 cells. The estimate undercounted three things: the
+solver lanes form their 34-bit moments from two-stage 16 x 16 products and
+carry the window sums for the offset (about 7,000 cells a lane against
+6,000), the statistics unit needs eight 13 x 13 products a clock (12,300
+against 9,500), and apply forms two colours a clock with their corner sums
+(3,100 against 2,000). Neither function was cut nor padded. The locked cell
+ceiling of 62,000 holds.
+
+9. Floorplan
+============
+
+The outline is computed by the floorplan script from the synthesised cell
+area with scan flip-flops and the macro area at 53% starting utilization,
+as a 3:2 rectangle with its long side to the south.
+
+===============================  ==============================
+Item                             Value (DIV_QBITS = 2)
+===============================  ==============================
+standard-cell area, scan flops   753,304 um2
+macro area                       1,578,609 um2
+die                              2,596.80 x 1,731.24 um
+core                             2,576.64 x 1,708.56 um
+starting utilization             52.97%
+macro channel height             94.5 um (98.3 um at two macros)
+centre column width              1,008 um
+===============================  ==============================
+
+The macros stand in two stacks, flush with the west and east sides of the
+core, in R0 so that every signal pin faces south into a channel of its own
+that opens into the centre column. The west stack holds u_raw0, u_raw1,
+u_raw2, u_qmean and u_coef0 from north to south; the east stack u_raw3,
+u_raw4, u_raw5 and u_coef1. The lowest west channel runs along the core's
+south edge. The raw rows and u_qmean sit beside the statistics unit in the
+north of the centre column, and the coefficient rows further south, nearer
+apply. The logic fills the centre column in pipeline order from north
+(statistics) to south (apply, input and output registers), and the input
+pixels travel north to the line buffers while the results come back south.
+
+The supply grid uses Metal1 rails, Metal5 straps of 2 um every 60.48 um over
+the rows and every 20 um over the macros (crossing their Metal4 supply
+pins), and TopMetal1 straps of 6 um every 90 um that carry the block's
+supply pins. TopMetal2 is left to the chip.
+
+10. Timing Budget
+=================
+
+The budgets are at the slow corner (1.08 V, 125 C) with 5% derates, a
+9.708 ns period and 0.3 ns setup uncertainty.
+
+=================================  =========================================  ============
+Path                               Budget                                     Margin
+=================================  =========================================  ============
+1024x64 read into capture flop     9.708 - 0.3 - 1.05 x 7.36 - 0.35           1.33 ns
+512x64 read into capture flop      9.708 - 0.3 - 1.05 x 6.50 - 0.35           2.23 ns
+pixel input to port register       9.708 - 3.9 - 0.3                          5.51 ns
+port register to Bayer output      9.708 - 4.4 - 0.3                          5.01 ns
+AXI4-Lite input or output          19.416 - 9.7 - 0.3                         9.42 ns
+deepest logic stage                one 16 x 8 partial product with its sum,   20% at
+                                   one divider stage, one 13 x 13 product     placement
+=================================  =========================================  ============
+
+The capture flop of each SRAM read sits at the macro pins with no logic
+before it, and the SRAM clock pins may be clocked early where their address
+and write paths have room.

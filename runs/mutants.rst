@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. mutants.rst : mutants that survived the testbench
+.. ===========================================================================
+
+===========================
+Record: Surviving Mutants
+===========================
+
+``signoff run signoff/rmsc.toml --only mutants,coverage`` caught 27 of 30
+mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14),
+and coverage passed its three items. Ten more mutants were set aside by the
+tool's rule (idle SRAM pins, unused reads, scan mode). Four survived:
+
+==========  =====================================================  ===========================================
+Mutant      Change                                                 Reason it survives
+==========  =====================================================  ===========================================
+5           ``u_wint.pipeline_enable`` stuck at 1                  clock-gate enable held on: the white-plane
+                                                                   registers also clock while idle, and no
+                                                                   output changes; it costs power only
+12          clock inverted at the apply clock gate's CLK pin       in a zero-delay simulation the apply
+                                                                   stages then capture half a cycle early and
+                                                                   every output is the same
+24          one constant bit of the divisor scale in solver B      undecided; the added ``contrast`` frame
+            (``scale_shift = bit_index - 15``)                     drives every divisor bit length that a
+                                                                   4-quad window can reach (up to 28 bits),
+                                                                   and it still survives, so the mutated
+                                                                   branch is most likely one of the lengths
+                                                                   29 to 34 that no input reaches
+100         ``u_qstat.solver_valid`` stuck at 1 in the solver      keeps the solver lanes' clock gate open
+            clock-gate drain count                                 longer; power only
+==========  =====================================================  ===========================================
+
+Mutant 24 was answered by a better test (the ``contrast`` frame in the
+numerics run), which did not catch it. The others change power or
+sub-cycle timing, which the bench does not observe.

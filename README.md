@@ -1,0 +1,92 @@
+# rmsc
+
+rmsc is the RGBW guided-filter remosaic engine of an automotive low-light
+image sensor (1920 x 1280, 60 frames/s), implemented in IHP SG13G2 at
+103 MHz. It takes the 4x4 RGBW mosaic from the column readout at two 12-bit
+pixels per clock, interpolates a full-resolution white plane, fits a gain
+and offset per colour over an 8 x 8 pixel window around every quad corner,
+and sends an RGGB Bayer mosaic and the white plane to the CSI-2 formatter at
+two pixels per clock. It is one flat block of about 41,500 standard cells and
+nine single-port SRAMs, with an AXI4-Lite register port, full scan and clock
+gating.
+
+![Placed block](runs/placed_layout.png)
+
+The picture shows the placed database of run place-q2: the macro stacks on
+the west and east sides, each macro's pins facing south into its own
+channel, and the logic in the centre column.
+
+## Status
+
+The block is **not signed off**. The RTL, testbench, constraints and flow
+through placement are done and pass their checks; clock tree, routing, GDS
+and a whole sign-off run are the next work. The figures below come from the
+RTL and flow of commit 7a3a6f2, from the runs named (*rmsc Runs*).
+
+| Target (slow corner, 1.08 V, 125 C) | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock | 103 MHz (9.708 ns) | WNS -0.087 ns at placement, estimated wires | place-q2 |
+| Setup at placement | no worse than -0.485 ns | -0.087 ns, TNS -0.257 ns | place-q2 |
+| Hold (40 ps uncertainty) | met at slow and fast | not timed yet (no clock tree) | - |
+| Throughput | 206 Mpixel/s | 206.02 Mpixel/s | signoff bench, workload |
+| Latency | at most 30 clocks | 27 clocks, the same for every pair | signoff bench, workload |
+| Max transition | 1.2 ns (A) | repaired to 1.0 ns, no violations at placement | place-q2 |
+| Outline | 3:2, 53% starting utilization | 2,596.80 x 1,731.24 um die, 52.97% | place-q2 |
+| Global-route overflow | none in any macro channel | 0 | place-q2 |
+| Cells | planned 31,000 (corrected to 41,500) | 41,503 at DIV_QBITS = 2 | size sweep |
+| Static IR drop | 2% of the block's 3% | not measured | - |
+| DRC, LVS, antennas | clean | not run | - |
+| Testbench on RTL | every run passes | 14 of 14 items | signoff bench |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed; 27 of 30 and 19 of 20 | signoff coverage, mutants |
+| Constraints (early) | sdc, constrained, exceptions | passed on placed.odb | signoff --early |
+
+Closed: the specification and its review table, the bit-exact model, the
+RTL of every unit (latency 27 clocks, DIV_QBITS = 2), the self-checking
+testbench with coverage and mutants, constraints for the `func` and `shift`
+modes, and the flow through placement with scan chains stitched.
+Open: clock tree, routing, GDS, the whole sign-off run in both modes at
+every corner, power and IR drop, DRC and LVS, the stepping B ECO, and the
+hand-off views.
+
+## Documents
+
+The documents in `doc/` are *rmsc Specification* (function, arithmetic,
+stream timing, errors, clocks and resets, memories, units, size, floorplan
+and timing budget), *rmsc Interface* (ports, registers, AXI4-Lite protocol
+and reset behaviour), *rmsc Integration Notes* (placement, pin order,
+clocks, input rules, port budgets, power and test) and *rmsc Design Review*
+(the review findings and their cover). *rmsc Runs* in `runs/` holds the
+table of runs and their records.
+
+## Tools
+
+The project needs these tools on the PATH: `signoff` (the sign-off
+command), `yosys` (with `read_slang`), `openroad`, `sta`, `verilator`,
+`iverilog`, `klayout` and `python3`, and the IHP SG13G2 kit in
+`$PDK_ROOT` (default `/opt/pdk`). `.ci/run` installs `make` and `rsync`
+from Debian where they are missing.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's unit tests and the vector check, the unit benches of
+the register file and the solver lanes, `signoff run` for the lock, design,
+bench, coverage and mutants, the flow through global placement and scan
+stitching with its floorplan and scan check (and that check's own failure
+on a rotated macro), and `signoff run --early` on the placed database.
+It takes about 15 minutes on 8 threads.
+
+Other targets:
+
+| Command | Result |
+|---|---|
+| `make synth DIV_QBITS=N` | synthesis and cells per unit (N = 2, 3, 4) |
+| `make place` | placed database `build/rmsc/placed.odb` with its reports |
+| `make early` | `signoff run --early` on the placed database |
+| `python3 tests/gen_cases.py` | test frames and expected outputs in `tests/cases/` |
+| `python3 model/accuracy.py` | model accuracy against a real-valued filter |
+
+`build/` is created on first use; it may be a link to a cache folder.
