@@ -55,7 +55,9 @@ R1     red edge: white 3900 / red 900 beside        serious   offset stored abou
 R2     asynchronously asserted reset used as a      serious   cross-domain registers and the shadow-load enable   bench runs ``axil_reset`` and ``core_reset``;
        synchronous reset changes at D near an                 take the synchroniser output delayed by two more    structure in ``rmsc_rst_sync``
        edge; partial shadow load                              flops; AXI readies low until it releases
-R3     a one-``aclk`` STATUS clear seen at two      serious   the core acts on the clear only in the first of     bench run ``status_clear`` (error swept across
-       ``clk`` edges erases an error set at the               the two ``clk`` cycles; a set in that cycle wins    both edges of the clear)
-       first
+R3     a one-``aclk`` STATUS clear seen at two      serious   the core acts on the clear only in the first of     bench run ``status_clear``: the error is swept
+       ``clk`` edges erases an error set at the               the two ``clk`` cycles; a set in that cycle wins    across both edges of the clear, and an error
+       first                                                                                                      of a pair sampled at the accepting edge must
+                                                                                                                  stay set (fails on a clear taken in both
+                                                                                                                  cycles)
 =====  ===========================================  ========  ==================================================  =============================================

@@ -100,8 +100,11 @@ and hold until RREADY.
 
 One read and one write may be accepted in the same cycle; they are
 independent, and if they address one register the read returns the value
-before the write. A STATUS bit that the core sets in the cycle in which a
-write clears it stays set.
+before the write.
+
+A write of ones to STATUS that is accepted at a rising edge of ``aclk``
+clears the errors caused by input pairs sampled before that edge. An error
+caused by an input pair sampled at that edge or later stays set.
 
 4. Resets
 =========

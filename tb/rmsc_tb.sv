@@ -1586,6 +1586,12 @@ module rmsc_tb;
     if (result[0] || !result[2 * SWEEP_HALF] || changes != 1) begin
       fail($sformatf("STATUS clear sweep %s does not change once from cleared to set", pattern));
     end
+
+    // Offset 0 is a stray pair sampled at the edge that accepts the clear:
+    // its error must stay set, and that of the pair one clock earlier not
+    if (result[SWEEP_HALF - 1] || !result[SWEEP_HALF]) begin
+      fail($sformatf("STATUS clear sweep %s: the change is not at the accepting edge", pattern));
+    end
     pixel_idle_until(error_clock + 7 * period);
     write_check(ADDRESS_STATUS, STATUS_MARKER, 4'hF, OKAY);
     plan_add("small_ph0", LINE_BLANKING);
