@@ -7,13 +7,13 @@ VERILATOR_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_DIR          := build/unit
 
-.PHONY: ci model-tests unit-tests signoff-function signoff-early
+.PHONY: ci model-tests unit-tests xcheck test-xcheck signoff-function signoff-early
 
 # Every step runs; the summary line counts them and make fails on any miss
 ci:
 	@mkdir -p build
 	@rm -f build/ci.results
-	@for step in model-tests unit-tests signoff-function ci-flow test-check-floorplan signoff-early; do \
+	@for step in model-tests unit-tests xcheck test-xcheck signoff-function ci-flow test-check-floorplan signoff-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> build/ci.results; \
 	    else echo "$$step failed" >> build/ci.results; fi; \
 	done
@@ -39,6 +39,26 @@ unit-tests:
 	    > $(UNIT_DIR)/solver_build.log
 	cd $(CURDIR) && $(UNIT_DIR)/solver/solver_tb | tee $(UNIT_DIR)/solver.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/solver.log
+
+# Four-state simulation in Icarus: no control output unknown after reset
+SRAM_MODELS := $(SRAM_DIR)/verilog
+XCHECK_DIR  := build/xcheck
+
+$(XCHECK_DIR)/sim: $(RTL_LIST) $(shell cat $(RTL_LIST)) tests/xcheck/rmsc_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -DFUNCTIONAL -o $@ -s rmsc_xcheck_tb -c $(RTL_LIST) tests/xcheck/rmsc_xcheck_tb.sv \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v > $(XCHECK_DIR)/compile.log 2>&1
+
+xcheck: $(XCHECK_DIR)/sim
+	vvp -n $(XCHECK_DIR)/sim | tee $(XCHECK_DIR)/run.log | tail -1
+	grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/run.log
+
+# The same check must fail when the block is never reset
+test-xcheck: $(XCHECK_DIR)/sim
+	vvp -n $(XCHECK_DIR)/sim +no_reset > $(XCHECK_DIR)/no_reset.log
+	! grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/no_reset.log
+	grep -q "unknown control output" $(XCHECK_DIR)/no_reset.log
 
 # The sign-off tool's function checks: bench, coverage and mutants
 signoff-function:

@@ -73,11 +73,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's unit tests and the vector check, the unit benches of
-the register file and the solver lanes, `signoff run` for the lock, design,
+the register file and the solver lanes, a four-state Icarus simulation in
+which no control output may be unknown after reset (and which must fail
+when the block is never reset), `signoff run` for the lock, design,
 bench, coverage and mutants, the flow through global placement and scan
 stitching with its floorplan and scan check (and that check's own failure
 on a rotated macro), and `signoff run --early` on the placed database.
-It takes about 15 minutes on 8 threads.
+It took 7.6 minutes from a clean checkout on 8 threads.
 
 Other targets:
 
