@@ -7,13 +7,14 @@ VERILATOR_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_DIR          := build/unit
 
-.PHONY: ci model-tests unit-tests xcheck test-xcheck signoff-function signoff-early
+.PHONY: ci model-tests unit-tests xcheck test-xcheck scan-flush test-scan-flush signoff-function signoff-early
 
 # Every step runs; the summary line counts them and make fails on any miss
 ci:
 	@mkdir -p build
 	@rm -f build/ci.results
-	@for step in model-tests unit-tests xcheck test-xcheck signoff-function ci-flow test-check-floorplan signoff-early; do \
+	@for step in model-tests unit-tests xcheck test-xcheck signoff-function ci-flow test-check-floorplan scan-flush \
+	    test-scan-flush signoff-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> build/ci.results; \
 	    else echo "$$step failed" >> build/ci.results; fi; \
 	done
@@ -59,6 +60,31 @@ test-xcheck: $(XCHECK_DIR)/sim
 	vvp -n $(XCHECK_DIR)/sim +no_reset > $(XCHECK_DIR)/no_reset.log
 	! grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/no_reset.log
 	grep -q "unknown control output" $(XCHECK_DIR)/no_reset.log
+
+# Scan flush through every chain of the stitched netlist
+SCAN_ODB  ?= $(BUILD_DIR)/stitched.odb
+SCAN_DIR  := build/scan
+SCAN_SIM   = iverilog -g2012 -DFUNCTIONAL -s rmsc_scan_tb tests/scan/rmsc_scan_tb.sv \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+
+$(SCAN_DIR)/netlist.v: $(SCAN_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_FILE=$@ $(OPENROAD) -log $(SCAN_DIR)/netlist.log scripts/write_netlist.tcl
+	awk '/^chain/ {printf "%x\n", $$3}' $(REPORT_DIR)/scan_chains.rpt > $(SCAN_DIR)/lengths.hex
+
+scan-flush: $(SCAN_DIR)/netlist.v tests/scan/rmsc_scan_tb.sv
+	$(SCAN_SIM) -o $(SCAN_DIR)/sim $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/compile.log 2>&1
+	vvp -n $(SCAN_DIR)/sim | tee $(SCAN_DIR)/flush.log | grep "passed,"
+	grep -q "^[0-9]* passed, 0 failed" $(SCAN_DIR)/flush.log
+
+# The flush must fail on a chain broken at one flip-flop's scan input
+test-scan-flush: $(SCAN_DIR)/netlist.v tests/scan/rmsc_scan_tb.sv
+	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/broken.v
+	$(SCAN_SIM) -o $(SCAN_DIR)/broken_sim $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken_compile.log 2>&1
+	vvp -n $(SCAN_DIR)/broken_sim > $(SCAN_DIR)/broken.log
+	! grep -q "^[0-9]* passed, 0 failed" $(SCAN_DIR)/broken.log
+	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(SCAN_DIR)/broken.log
 
 # The sign-off tool's function checks: bench, coverage and mutants
 signoff-function:

@@ -78,7 +78,9 @@ which no control output may be unknown after reset (and which must fail
 when the block is never reset), `signoff run` for the lock, design,
 bench, coverage and mutants, the flow through global placement and scan
 stitching with its floorplan and scan check (and that check's own failure
-on a rotated macro), and `signoff run --early` on the placed database.
+on a rotated macro), a flush of every scan chain of the stitched netlist in
+Icarus (and its failure on a chain broken at one flip-flop), and
+`signoff run --early` on the placed database.
 It took 7.6 minutes from a clean checkout on 8 threads.
 
 Other targets:
