@@ -8,6 +8,7 @@ BUILD_DIR     := build/rmsc
 REPORT_DIR    := $(BUILD_DIR)/reports
 LOG_DIR       := $(BUILD_DIR)/logs
 STAMP_DIR     := $(BUILD_DIR)/stamps
+FINAL_DIR     := $(BUILD_DIR)/final
 
 # The planned divider width builds the flow; the others only synthesise
 ifeq ($(DIV_QBITS),2)
@@ -20,11 +21,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 YOSYS         := yosys
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF       := signoff
+KLAYOUT       := klayout
 
 export
 
 .PHONY: all synth floorplan macros scan grid pins global stitch place ci-flow check-floorplan \
-        test-check-floorplan early clean FORCE
+        test-check-floorplan early clean FORCE cts route finish gds final signoff
 
 all: place
 
@@ -51,6 +53,14 @@ PINS_VARIABLES      := $(KIT_VARIABLES) PIN_LAYER_SOUTH PIN_LAYER_NORTH PIN_PITC
 GLOBAL_VARIABLES    := $(KIT_VARIABLES) PLACE_DENSITY ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
 STITCH_VARIABLES    := $(KIT_VARIABLES) SCAN_CHAINS
 PLACED_VARIABLES    := $(KIT_VARIABLES) REPAIR_SLEW MAX_WIRE_LENGTH SETUP_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
+CORNER_VARIABLES    := $(KIT_VARIABLES) FAST_CELL_LIB FAST_MACRO_LIBS
+CTS_VARIABLES       := $(CORNER_VARIABLES) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CLOCK_BUFFERS \
+                       REPAIR_SLEW MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
+ROUTE_VARIABLES     := $(CORNER_VARIABLES) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 ROUTING_ADJUSTMENT_METAL3 \
+                       ROUTING_ADJUSTMENT_UPPER ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN REPAIR_SLEW \
+                       MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN
+FINISH_VARIABLES    := $(CORNER_VARIABLES) FILL_CELLS RCX_RULES
+GDS_VARIABLES       := TECH_LEF CELL_LEF MACRO_LEFS STDCELL_GDS MACRO_GDS LAYER_MAP KLAYOUT_TECH GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS     = flow/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON_TCL) $(SYNTH_NETLIST)
@@ -61,6 +71,10 @@ PINS_INPUTS      = flow/pins.tcl $(COMMON_TCL) $(BUILD_DIR)/grid.odb
 GLOBAL_INPUTS    = flow/global_place.tcl $(COMMON_TCL) $(BUILD_DIR)/pins.odb
 STITCH_INPUTS    = flow/stitch.tcl flow/check_constraints.tcl $(COMMON_TCL) $(BUILD_DIR)/global.odb
 PLACED_INPUTS    = flow/place.tcl $(COMMON_TCL) $(BUILD_DIR)/stitched.odb
+CTS_INPUTS       = flow/cts.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
+ROUTE_INPUTS     = flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/cts.odb
+FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 
 # stamp(name, files, variables)
 define stamp
@@ -95,6 +109,18 @@ $(STAMP_DIR)/stitched.hash: $(BUILD_DIR)/global.odb FORCE
 
 $(STAMP_DIR)/placed.hash: $(BUILD_DIR)/stitched.odb FORCE
 	$(call stamp,placed,$(PLACED_INPUTS),$(PLACED_VARIABLES))
+
+$(STAMP_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS),$(CTS_VARIABLES))
+
+$(STAMP_DIR)/routed.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,routed,$(ROUTE_INPUTS),$(ROUTE_VARIABLES))
+
+$(STAMP_DIR)/final.hash: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,final,$(FINISH_INPUTS),$(FINISH_VARIABLES))
+
+$(STAMP_DIR)/gds.hash: $(FINAL_DIR)/$(TOP).odb FORCE
+	$(call stamp,gds,$(GDS_INPUTS),$(GDS_VARIABLES))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -168,6 +194,37 @@ $(BUILD_DIR)/placed.odb: $(STAMP_DIR)/placed.hash
 	$(call run,flow/place.tcl,placed)
 
 # ---------------------------------------------------------------------------
+# Clock tree to GDS
+# ---------------------------------------------------------------------------
+
+cts:    $(BUILD_DIR)/cts.odb
+route:  $(BUILD_DIR)/routed.odb
+finish: $(FINAL_DIR)/$(TOP).odb
+gds:    $(FINAL_DIR)/$(TOP).gds
+final:  gds
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
+	$(call run,flow/cts.tcl,cts)
+
+$(BUILD_DIR)/routed.odb: $(STAMP_DIR)/routed.hash
+	$(call run,flow/route.tcl,routed)
+
+# Also writes the DEF, the netlist and the extracted parasitics
+$(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash
+	$(call run,flow/finish.tcl,final)
+
+# The technology file lists the LEFs relative to the DEF's folder, where
+# KLayout looks for them: found nowhere, the vias are lost with a warning
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(FINAL_DIR)/$(TOP).lyt --reference-dir $(FINAL_DIR) \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --map-files $(LAYER_MAP)
+	$(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	  -rd in_files="$(STDCELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FINAL_DIR)/$(TOP).lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -187,10 +244,13 @@ test-check-floorplan: $(BUILD_DIR)/stitched.odb
 	! $(MAKE) check-floorplan ROTATE_MACRO=u_coef1
 	grep "u_coef1/u_macro is R180" $(LOG_DIR)/check_floorplan.log
 
+signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml
+
 early: $(BUILD_DIR)/placed.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD_DIR)/placed.odb --out build/signoff-early
 
 clean:
-	rm -rf $(BUILD_DIR)/synth* $(BUILD_DIR)/*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(BUILD_DIR)/synth* $(BUILD_DIR)/*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(FINAL_DIR)
 
 include flow/ci.mk

@@ -2,9 +2,9 @@
 .. specification.rst : rmsc specification, floorplan and clocking
 .. ===========================================================================
 
-=====================================
+=======================================
 rmsc RGBW Guided-Filter Remosaic Engine
-=====================================
+=======================================
 
 1. Design
 =========

@@ -19,6 +19,9 @@ MACRO_LEFS              := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macr
 
 SLOW_CELL_LIB           := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS         := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+# The SRAMs' fast views are characterised at -55 C, the cells' at -40 C
+FAST_CELL_LIB           := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MACRO_LIBS         := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 SETRC_TCL               := $(PLATFORM_DIR)/setRC.tcl
 
@@ -110,6 +113,43 @@ SETUP_MARGIN            := 0.05
 SIGNAL_LAYERS           := Metal2-Metal5
 CLOCK_LAYERS            := Metal2-Metal5
 THREADS                 := 8
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too
+CTS_CLUSTER_SIZE        := 8
+CTS_CLUSTER_DIAMETER    := 60
+CTS_BUFFER_DISTANCE     := 100
+CLOCK_BUFFERS           := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+HOLD_MARGIN             := 0.03
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Capacity kept back for detailed routing, most on the crowded lower layers
+ROUTING_ADJUSTMENT_METAL2 := 0.65
+ROUTING_ADJUSTMENT_METAL3 := 0.5
+ROUTING_ADJUSTMENT_UPPER  := 0.15
+ANTENNA_DIODE           := sg13g2_antennanp
+ANTENNA_ITERATIONS      := 5
+ANTENNA_MARGIN          := 10
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break Metal1 spacing
+FILL_CELLS              := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+STDCELL_GDS             := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS               := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+LAYER_MAP               := $(PLATFORM_DIR)/sg13g2.map
+KLAYOUT_TECH            := $(PLATFORM_DIR)/sg13g2.lyt
+# The SRAMs' bit-cell frames are empty in the kit's GDS
+GDS_ALLOW_EMPTY         := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -47,3 +47,14 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test mode holds every synchroniser's output released, and scan shifts through the synchronisers' flip-flops"
+
+# Register port bits that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "protection is ignored, addresses are word aligned, and no writable field lies above bit 15"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[17]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "OKAY and SLVERR differ only in bit 1, and only ID sets read bits above 15, where these bits of its value are zero"

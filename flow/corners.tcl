@@ -1,0 +1,41 @@
+# ===========================================================================
+# corners.tcl : slow and fast corners in one session
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Functional mode only: two modes in one session share their exceptions,
+# so the shift mode's paths would be timed against the functional bounds
+proc open_corners {name} {
+  read_db $::build_dir/$name.odb
+
+  define_corners slow fast
+  read_liberty -corner slow $::env(SLOW_CELL_LIB)
+  foreach lib $::env(SLOW_MACRO_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner fast $::env(FAST_CELL_LIB)
+  foreach lib $::env(FAST_MACRO_LIBS) {
+    read_liberty -corner fast $lib
+  }
+
+  read_constraints $::env(SDC_FUNC)
+  source $::env(SETRC_TCL)
+}
+
+# Worst and total negative slack at each corner, in ns
+proc report_corners {file title} {
+  set channel [open $file a]
+  puts $channel $title
+  puts $channel [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e9 * [sta::worst_slack_scene $corner $side]}]
+      lappend figures [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $side]}]
+    }
+    puts $channel [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner {*}$figures]
+  }
+  puts $channel ""
+  close $channel
+}

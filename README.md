@@ -19,34 +19,39 @@ channel, and the logic in the centre column.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, constraints and flow
-through placement are done and pass their checks; clock tree, routing, GDS
-and a whole sign-off run are the next work. The figures below come from the
-RTL and flow of commit 7a3a6f2, from the runs named (*rmsc Runs*).
+through placement are done and pass their checks. A first pass to GDS
+(run route-q2-a) passed 20 of sign-off's checks, DRC and LVS among them,
+and failed 10, most of them through one flow fault on the forwarded clock
+port; the open items and their causes stand in `signoff/pending`. The
+figures below come from the RTL and flow of commit 7a3a6f2 and the
+clock-tree and routing stages that followed it, from the runs named
+(*rmsc Runs*).
 
-| Target (slow corner, 1.08 V, 125 C) | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 103 MHz (9.708 ns) | WNS -0.087 ns at placement, estimated wires | place-q2 |
-| Setup at placement | no worse than -0.485 ns | -0.087 ns, TNS -0.257 ns | place-q2 |
-| Hold (40 ps uncertainty) | met at slow and fast | not timed yet (no clock tree) | - |
+| Setup, slow corner, OCV | met at 103 MHz (9.708 ns) | -0.087 ns placed; -1.204 ns routed and extracted | place-q2; route-q2-a |
+| Hold, 40 ps uncertainty | met at slow and fast | -0.311 ns func, -0.313 ns shift (slow); -0.172 ns (fast) | route-q2-a |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s | signoff bench, workload |
 | Latency | at most 30 clocks | 27 clocks, the same for every pair | signoff bench, workload |
-| Max transition | 1.2 ns (A) | repaired to 1.0 ns, no violations at placement | place-q2 |
+| Max transition, core nets | 1.2 ns (A) | repaired to 1.0 ns in the flow; SRAM pins over their own limits | route-q2-a |
 | Outline | 3:2, 53% starting utilization | 2,596.80 x 1,731.24 um die, 52.97% | place-q2 |
 | Global-route overflow | none in any macro channel | 0 | place-q2 |
 | Cells | planned 31,000 (corrected to 41,500) | 41,503 at DIV_QBITS = 2 | size sweep |
-| Static IR drop | 2% of the block's 3% | not measured | - |
-| DRC, LVS, antennas | clean | not run | - |
+| Static IR drop | 2% of the block's 3% | not measured (workload fails on the final netlist) | route-q2-a |
+| DRC, LVS | clean, no waiver | both pass (SRAMs as the kit's black boxes) | route-q2-a |
+| Antennas | clean | 8 nets over ratio 200 | route-q2-a |
 | Testbench on RTL | every run passes | 14 of 14 items | signoff bench |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed; 27 of 30 and 19 of 20 | signoff coverage, mutants |
-| Constraints (early) | sdc, constrained, exceptions | passed on placed.odb | signoff --early |
+| Constraints | sdc, constrained, exceptions | pass, placed and routed | signoff --early; route-q2-a |
 
 Closed: the specification and its review table, the bit-exact model, the
 RTL of every unit (latency 27 clocks, DIV_QBITS = 2), the self-checking
-testbench with coverage and mutants, constraints for the `func` and `shift`
-modes, and the flow through placement with scan chains stitched.
-Open: clock tree, routing, GDS, the whole sign-off run in both modes at
-every corner, power and IR drop, DRC and LVS, the stepping B ECO, and the
-hand-off views.
+testbench with coverage and mutants, the four-state and scan flush checks,
+constraints for the `func` and `shift` modes, and the flow through
+placement with scan chains stitched. Open: the forwarded clock's port net
+after the clock tree, SRAM pin slew and load, setup and hold after routing,
+antennas, power and IR drop, the recorded whole run, the stepping B ECO and
+the hand-off views.
 
 ## Documents
 
