@@ -23,9 +23,8 @@ through placement are done and pass their checks. A first pass to GDS
 (run route-q2-a) passed 20 of sign-off's checks, DRC and LVS among them,
 and failed 10, most of them through one flow fault on the forwarded clock
 port; the open items and their causes stand in `signoff/pending`. The
-figures below come from the RTL and flow of commit 7a3a6f2 and the
-clock-tree and routing stages that followed it, from the runs named
-(*rmsc Runs*).
+figures below come from the RTL of commit 7a3a6f2 and the flow of commit
+2000df2, from the runs named (*rmsc Runs*).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -95,6 +94,8 @@ Other targets:
 | `make synth DIV_QBITS=N` | synthesis and cells per unit (N = 2, 3, 4) |
 | `make place` | placed database `build/rmsc/placed.odb` with its reports |
 | `make early` | `signoff run --early` on the placed database |
+| `make final` | clock tree, routing, fill and GDS in `build/rmsc/final/` |
+| `make signoff` | `make final`, then the whole `signoff run` |
 | `python3 tests/gen_cases.py` | test frames and expected outputs in `tests/cases/` |
 | `python3 model/accuracy.py` | model accuracy against a real-valued filter |
 
