@@ -44,10 +44,10 @@ The first review's findings are listed with their cover.
      - g = 0 where D = 0 (specification 3.4)
      - model unit tests; bench run ``numerics`` (clip_eps0)
    * - DR4
-     - ``axil_rst_n`` near the shadow load gives   m a mixed EPSILON for a frame
-     - inor     c
-     - ross-domain registers reset synchronously; shadow  b load only while the register file is out of reset; events cross as held levels
-     - ench runs ``axil_reset``, ``core_reset``
+     - ``axil_rst_n`` near the shadow load gives a mixed EPSILON for a frame
+     - minor
+     - cross-domain registers reset synchronously; shadow load only while the register file is out of reset; events cross as held levels
+     - bench runs ``axil_reset``, ``core_reset``
    * - DR5
      - no DIV_QBITS value near 31,000 cells
      - serious
