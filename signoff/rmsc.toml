@@ -2,7 +2,7 @@
 # rmsc.toml : sign-off configuration of rmsc, stepping A
 # ===========================================================================
 
-include = "signoff/rmsc.limits.toml"
+include = ["signoff/rmsc.limits.toml", "signoff/rmsc.power.toml"]
 design = "design.json"
 patience = 3
 
