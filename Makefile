@@ -25,8 +25,8 @@ KLAYOUT       := klayout
 
 export
 
-.PHONY: all synth floorplan macros scan grid pins global stitch place ci-flow check-floorplan \
-        test-check-floorplan early clean FORCE cts route finish gds final signoff
+.PHONY: pictures power-sources all synth floorplan macros scan grid pins global stitch place ci-flow check-floorplan \
+        test-check-floorplan early clean FORCE cts route eco finish gds final signoff
 
 all: place
 
@@ -52,13 +52,16 @@ GRID_VARIABLES      := $(KIT_VARIABLES) RAIL_WIDTH RAIL_VIA_COLUMNS STRAP5_WIDTH
 PINS_VARIABLES      := $(KIT_VARIABLES) PIN_LAYER_SOUTH PIN_LAYER_NORTH PIN_PITCH_SOUTH PIN_PITCH_NORTH
 GLOBAL_VARIABLES    := $(KIT_VARIABLES) PLACE_DENSITY ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
 STITCH_VARIABLES    := $(KIT_VARIABLES) SCAN_CHAINS
-PLACED_VARIABLES    := $(KIT_VARIABLES) REPAIR_SLEW MAX_WIRE_LENGTH SETUP_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
+PLACED_VARIABLES    := $(KIT_VARIABLES) PORT_BUFFER READ_BUFFER READ_BUFFER_OFFSET REPAIR_SLEW MAX_WIRE_LENGTH SETUP_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
 CORNER_VARIABLES    := $(KIT_VARIABLES) FAST_CELL_LIB FAST_MACRO_LIBS
 CTS_VARIABLES       := $(CORNER_VARIABLES) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CLOCK_BUFFERS \
-                       REPAIR_SLEW MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
+                       REPAIR_SLEW MAX_WIRE_LENGTH CTS_SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT SIGNAL_LAYERS CLOCK_LAYERS
 ROUTE_VARIABLES     := $(CORNER_VARIABLES) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 ROUTING_ADJUSTMENT_METAL3 \
                        ROUTING_ADJUSTMENT_UPPER ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN REPAIR_SLEW \
                        MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN
+ECO_VARIABLES       := $(CORNER_VARIABLES) RCX_RULES SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 \
+                       ROUTING_ADJUSTMENT_METAL3 ROUTING_ADJUSTMENT_UPPER REPAIR_SLEW MAX_WIRE_LENGTH \
+                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINISH_VARIABLES    := $(CORNER_VARIABLES) FILL_CELLS RCX_RULES
 GDS_VARIABLES       := TECH_LEF CELL_LEF MACRO_LEFS STDCELL_GDS MACRO_GDS LAYER_MAP KLAYOUT_TECH GDS_ALLOW_EMPTY
 
@@ -71,9 +74,10 @@ PINS_INPUTS      = flow/pins.tcl $(COMMON_TCL) $(BUILD_DIR)/grid.odb
 GLOBAL_INPUTS    = flow/global_place.tcl $(COMMON_TCL) $(BUILD_DIR)/pins.odb
 STITCH_INPUTS    = flow/stitch.tcl flow/check_constraints.tcl $(COMMON_TCL) $(BUILD_DIR)/global.odb
 PLACED_INPUTS    = flow/place.tcl $(COMMON_TCL) $(BUILD_DIR)/stitched.odb
-CTS_INPUTS       = flow/cts.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
+CTS_INPUTS       = flow/cts.tcl flow/hold.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
 ROUTE_INPUTS     = flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/cts.odb
-FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/eco.odb
 GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 
 # stamp(name, files, variables)
@@ -116,7 +120,10 @@ $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
 $(STAMP_DIR)/routed.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,routed,$(ROUTE_INPUTS),$(ROUTE_VARIABLES))
 
-$(STAMP_DIR)/final.hash: $(BUILD_DIR)/routed.odb FORCE
+$(STAMP_DIR)/eco.hash: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,eco,$(ECO_INPUTS),$(ECO_VARIABLES))
+
+$(STAMP_DIR)/final.hash: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,final,$(FINISH_INPUTS),$(FINISH_VARIABLES))
 
 $(STAMP_DIR)/gds.hash: $(FINAL_DIR)/$(TOP).odb FORCE
@@ -136,10 +143,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 # Floorplan to placement
 # ---------------------------------------------------------------------------
 
-# run(script, stage)
+# run(script, stage[, environment])
 define run
 	@mkdir -p $(LOG_DIR)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOG_DIR)/$(2).log $(1)
+	QT_QPA_PLATFORM=offscreen $(3) $(OPENROAD) -log $(LOG_DIR)/$(2).log $(1)
 endef
 
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -199,15 +206,31 @@ $(BUILD_DIR)/placed.odb: $(STAMP_DIR)/placed.hash
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/routed.odb
+eco:    $(BUILD_DIR)/eco.odb
 finish: $(FINAL_DIR)/$(TOP).odb
 gds:    $(FINAL_DIR)/$(TOP).gds
 final:  gds
 
+# The tree and setup repair at the slow corner, then hold repair in each
+# mode at each corner in a session of its own
 $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run,flow/cts.tcl,cts)
+	printf '%-6s %-6s %-7s %10s %10s %10s\n' mode corner step "hold WNS" "hold TNS" "setup WNS" > $(REPORT_DIR)/hold.rpt
+	$(call run,flow/hold.tcl,hold_func_slow,HOLD_MODE=func HOLD_CORNER=slow HOLD_INPUT=tree HOLD_OUTPUT=hold_1)
+	$(call run,flow/hold.tcl,hold_func_fast,HOLD_MODE=func HOLD_CORNER=fast HOLD_INPUT=hold_1 HOLD_OUTPUT=hold_2)
+	$(call run,flow/hold.tcl,hold_shift_slow,HOLD_MODE=shift HOLD_CORNER=slow HOLD_INPUT=hold_2 HOLD_OUTPUT=hold_3)
+	$(call run,flow/hold.tcl,hold_shift_fast,HOLD_MODE=shift HOLD_CORNER=fast HOLD_INPUT=hold_3 HOLD_OUTPUT=cts)
 
 $(BUILD_DIR)/routed.odb: $(STAMP_DIR)/routed.hash
 	$(call run,flow/route.tcl,routed)
+
+# Setup and hold at the slow corner, then hold at the fast one, each on
+# parasitics extracted in a session of their own
+$(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
+	$(call run,flow/extract.tcl,extract_routed,EXTRACT_INPUT=routed)
+	$(call run,flow/eco.tcl,eco_slow,ECO_CORNER=slow ECO_INPUT=routed ECO_OUTPUT=eco_slow ECO_SETUP=1)
+	$(call run,flow/extract.tcl,extract_eco_slow,EXTRACT_INPUT=eco_slow)
+	$(call run,flow/eco.tcl,eco_fast,ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco ECO_SETUP=0)
 
 # Also writes the DEF, the netlist and the extracted parasitics
 $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash
@@ -223,6 +246,38 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.hash
 	  -rd in_files="$(STDCELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(FINAL_DIR)/$(TOP).lyt -rd layer_map=$(LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS_DIR       := $(BUILD_DIR)/views
+VIEWS_SOURCE    := $(FINAL_DIR)
+VIEWS_VARIABLES := $(CORNER_VARIABLES) TYP_CELL_LIB TYP_MACRO_LIBS
+VIEWS_INPUTS     = flow/views.tcl $(COMMON_TCL) $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_SOURCE)/$(TOP).spef
+VIEWS_COPIES    := $(foreach view,gds v spef,$(VIEWS_DIR)/$(TOP).$(view))
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_COPIES)
+
+# The finish stage writes both with the database
+$(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+
+$(STAMP_DIR)/views.hash: $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_SOURCE)/$(TOP).spef FORCE
+	$(call stamp,views,$(VIEWS_INPUTS),$(VIEWS_VARIABLES))
+
+# Timing models of the functional mode at each corner, constraints of
+# each mode and the abstract
+$(VIEWS_DIR)/$(TOP).lef: $(STAMP_DIR)/views.hash
+	$(call run,flow/views.tcl,views_slow,VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_OUTPUTS="constraints abstract model")
+	$(call run,flow/views.tcl,views_typ,VIEWS_CORNER=typ VIEWS_MODE=func VIEWS_OUTPUTS=model)
+	$(call run,flow/views.tcl,views_fast,VIEWS_CORNER=fast VIEWS_MODE=func VIEWS_OUTPUTS=model)
+	$(call run,flow/views.tcl,views_shift,VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_OUTPUTS=constraints)
+
+$(VIEWS_COPIES): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -243,6 +298,43 @@ check-floorplan:
 test-check-floorplan: $(BUILD_DIR)/stitched.odb
 	! $(MAKE) check-floorplan ROTATE_MACRO=u_coef1
 	grep "u_coef1/u_macro is R180" $(LOG_DIR)/check_floorplan.log
+
+# Pictures of the routed block for the run records
+pictures: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURES_ODB=$< PICTURES_DIR=$(REPORT_DIR) \
+	  $(OPENROAD) -log $(LOG_DIR)/pictures.log scripts/pictures.tcl
+
+# Feed points of the supply for signoff's IR check, from the power grid
+POWER_SOURCES    := signoff/rmsc.power.toml
+CHIP_STRAP_PITCH := 180
+
+power-sources: $(BUILD_DIR)/grid.odb
+	POWER_ODB=$< POWER_SOURCES=$(POWER_SOURCES) $(OPENROAD) -log $(LOG_DIR)/power_sources.log scripts/power_sources.tcl
+
+# Timing figures of a routed database, one session for each mode and
+# corner, joined into one report: the summary lines, then each session
+FIGURES_ODB      ?= $(FINAL_DIR)/$(TOP).odb
+FIGURES_SPEF     ?= $(FINAL_DIR)/$(TOP).spef
+FIGURES_DIR      := $(BUILD_DIR)/figures
+FIGURES_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+
+.PHONY: timing-figures
+
+timing-figures: $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_DIR)/$(session).rpt)
+	@mkdir -p $(REPORT_DIR)
+	{ echo "Timing figures of $(FIGURES_ODB) with $(FIGURES_SPEF)"; echo; \
+	  awk 'NR == 1 || FNR > 1' $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_DIR)/$(session).summary); \
+	  echo; cat $^; \
+	  for session in $(FIGURES_SESSIONS); do echo "Clock tree, $$session"; \
+	    cat $(FIGURES_DIR)/$${session}_clock/clock.rpt; echo; done; } > $(REPORT_DIR)/timing_figures.rpt
+
+$(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_SPEF) FORCE
+	@mkdir -p $(FIGURES_DIR) $(LOG_DIR)
+	rm -f $(FIGURES_DIR)/$*.summary
+	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FIGURES_REPORT=$@ FIGURES_SUMMARY=$(FIGURES_DIR)/$*.summary \
+	  $(OPENROAD) -log $(LOG_DIR)/timing_figures_$*.log scripts/timing_figures.tcl
 
 signoff: final
 	$(SIGNOFF) run signoff/$(TOP).toml

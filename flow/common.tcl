@@ -36,3 +36,37 @@ proc open_stage {name} {
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
 }
+
+# Setup repair can string dozens of rebuffer cells in a row, one load
+# each, which only delay the path it meant to mend. Every rebuffer cell
+# that drives or is driven by another alone is removed, by name, since
+# remove_buffers with no names strips every buffer. Removing buffers
+# inside an incremental global route crashes the router, so this serves
+# only ahead of routing.
+proc remove_rebuffer_chains {} {
+  set chained [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      dict set chained [$inst getName] 1
+      dict set chained [[lindex $loads 0] getName] 1
+    }
+  }
+  if {[dict size $chained] > 0} {
+    remove_buffers {*}[dict keys $chained]
+  }
+  utl::info FLW 2 "[dict size $chained] chained rebuffer cells removed"
+  return [dict size $chained]
+}

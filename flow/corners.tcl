@@ -23,6 +23,31 @@ proc open_corners {name} {
   source $::env(SETRC_TCL)
 }
 
+# One mode at one corner. With two corners in one session the divided
+# register clock takes its source latency from the other corner (0.6 ns
+# early at the slow one), so every repair runs in a session of this kind.
+proc open_scene {name corner mode} {
+  read_db $::build_dir/$name.odb
+  if {$corner eq "slow"} {
+    set libraries [concat [list $::env(SLOW_CELL_LIB)] $::env(SLOW_MACRO_LIBS)]
+  } elseif {$corner eq "fast"} {
+    set libraries [concat [list $::env(FAST_CELL_LIB)] $::env(FAST_MACRO_LIBS)]
+  } else {
+    utl::error FLW 3 "unknown corner $corner"
+  }
+  foreach library $libraries {
+    read_liberty $library
+  }
+  if {$mode eq "func"} {
+    read_constraints $::env(SDC_FUNC)
+  } elseif {$mode eq "shift"} {
+    read_constraints $::env(SDC_SHIFT)
+  } else {
+    utl::error FLW 4 "unknown mode $mode"
+  }
+  source $::env(SETRC_TCL)
+}
+
 # Worst and total negative slack at each corner, in ns
 proc report_corners {file title} {
   set channel [open $file a]

@@ -1,10 +1,11 @@
 # ===========================================================================
-# cts.tcl : clock tree, timing repair at both corners
+# cts.tcl : clock tree and setup repair
 # ===========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
 
-open_corners placed
+# Setup at the slow corner; hold is repaired in sessions of its own
+open_scene placed slow func
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
@@ -111,8 +112,13 @@ foreach port $forwarded_ports {
   if {$nearest eq ""} {
     utl::error FLW 82 "no leaf of [$root getName] has room for [$bterm getName]"
   }
+  # The port's net takes the port's name, and the branch root a name of its
+  # own: the netlist would otherwise join root and leaf under one name
+  set port_name [$bterm getName]
   $bterm disconnect
+  $root rename "${port_name}_root"
   $bterm connect $nearest
+  $nearest rename $port_name
   utl::info FLW 83 [format "%s on %s, driver %.1f um away" [$bterm getName] [$nearest getName] \
     [expr {$distance / $dbu}]]
 }
@@ -135,12 +141,27 @@ report_corners $timing_report "After the clock tree, before repair"
 # Repair
 # ---------------------------------------------------------------------------
 
+# Setup repair at placement strings chains of rebuffer cells on side
+# branches of the solver's and line buffer's paths, which then load the
+# critical ones. They are removed, by name, and the paths repaired afresh.
+set rebuffers [lmap inst [$block getInsts] {
+  if {[string match *rebuffer* [$inst getName]]} { $inst getName } else { continue }
+}]
+utl::info FLW 84 "[llength $rebuffers] rebuffer cells removed"
+if {[llength $rebuffers] > 0} {
+  remove_buffers {*}$rebuffers
+}
+
 # Transitions to 1.0 ns, below the specification's 1.2 ns, as at placement
 set_max_transition $::env(REPAIR_SLEW) [current_design]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Setup reads about 0.6 ns worse on the global routes than on the
+# placement estimate, so the margin here is the larger one. Chains that
+# the first pass strings are removed and the paths mended by sizing.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering
 
 set_max_transition 1.2 [current_design]
 
@@ -174,4 +195,4 @@ report_design_area >> $timing_report
 
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
 
-write_stage cts
+write_stage tree

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-open_corners routed
+open_corners eco
 
 # ---------------------------------------------------------------------------
 # Fill

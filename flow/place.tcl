@@ -29,6 +29,69 @@ proc repair_electrical {} {
   set_case_analysis 0 $::static_ports
 }
 
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own, so that the wiring
+# inside the block neither loads the driver outside nor is driven by it.
+# Scan enable and test mode are skipped under case analysis, which is
+# lifted meanwhile.
+unset_case_analysis $static_ports
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set_case_analysis 0 $static_ports
+
+# The forwarded clock's port is hung on a leaf of the register clock's tree
+# by the clock-tree stage, so the buffer put on it is taken out again
+set block [ord::get_db_block]
+set forwarded_ports [lmap port [get_property [get_clocks aclk_fwd] sources] { get_full_name $port }]
+set forwarded_buffers {}
+foreach port $forwarded_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend forwarded_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $forwarded_buffers] != [llength $forwarded_ports]} {
+  utl::error FLW 71 "expected one buffer on each of $forwarded_ports, found: $forwarded_buffers"
+}
+remove_buffers {*}$forwarded_buffers
+
+# ---------------------------------------------------------------------------
+# SRAM read buffers
+# ---------------------------------------------------------------------------
+
+# An SRAM's data outputs may drive 64 fF at most, less than the wire to
+# capture flip-flops a few hundred microns away. Each output gets a buffer
+# just outside the pin edge, which then drives the wire.
+set dbu [$block getDbUnitsPerMicron]
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    # Outside the edge that holds the pin, beyond the macro's halo
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $::env(READ_BUFFER_OFFSET) * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + $::env(READ_BUFFER_OFFSET) * $dbu}]
+    }
+    insert_buffer -buffer_cell $::env(READ_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_read_buffer_$read_buffers -net_name sram_read_$read_buffers
+    incr read_buffers
+  }
+}
+utl::info FLW 72 "$read_buffers SRAM read buffers inserted"
+
 repair_electrical
 
 # Setup repair on the placement estimate: the fanout trees that the

@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
+# Setup at the slow corner; hold is repaired after routing, by corner
 set ::clock_tree_built 1
-open_corners cts
+open_scene cts slow func
 
 set routed_report $report_dir/route.rpt
 file delete $routed_report
@@ -41,7 +42,6 @@ global_route -start_incremental
 set_max_transition $::env(REPAIR_SLEW) [current_design]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_max_transition 1.2 [current_design]
 
 detailed_placement

@@ -19,6 +19,8 @@ MACRO_LEFS              := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macr
 
 SLOW_CELL_LIB           := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS         := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_CELL_LIB            := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_MACRO_LIBS          := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 # The SRAMs' fast views are characterised at -55 C, the cells' at -40 C
 FAST_CELL_LIB           := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_MACRO_LIBS         := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
@@ -110,6 +112,9 @@ ROUTING_ADJUSTMENT      := 0.30
 REPAIR_SLEW             := 1.0
 MAX_WIRE_LENGTH         := 400
 SETUP_MARGIN            := 0.05
+PORT_BUFFER             := sg13g2_buf_4
+READ_BUFFER             := sg13g2_buf_4
+READ_BUFFER_OFFSET      := 4.0
 SIGNAL_LAYERS           := Metal2-Metal5
 CLOCK_LAYERS            := Metal2-Metal5
 THREADS                 := 8
@@ -123,7 +128,9 @@ CTS_CLUSTER_SIZE        := 8
 CTS_CLUSTER_DIAMETER    := 60
 CTS_BUFFER_DISTANCE     := 100
 CLOCK_BUFFERS           := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-HOLD_MARGIN             := 0.03
+HOLD_MARGIN             := 0.05
+# Setup margin of the repair after the tree, on the placement estimate
+CTS_SETUP_MARGIN        := 0.5
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -136,6 +143,13 @@ ROUTING_ADJUSTMENT_UPPER  := 0.15
 ANTENNA_DIODE           := sg13g2_antennanp
 ANTENNA_ITERATIONS      := 5
 ANTENNA_MARGIN          := 10
+
+# ---------------------------------------------------------------------------
+# Repair on the routed block
+# ---------------------------------------------------------------------------
+
+ECO_SETUP_MARGIN        := 0.0
+ECO_HOLD_MARGIN         := 0.05
 
 # ---------------------------------------------------------------------------
 # Finish
