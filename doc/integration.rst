@@ -82,7 +82,10 @@ scan ports       8 ns each way     tester, shift at 25 MHz
 The block's supply pins VDD and VSS are its TopMetal1 straps, which run
 north to south. The chip's TopMetal2 straps, which run east to west, are
 assumed to cross them at a pitch of 180 um and to feed the block only at
-those crossings.
+those crossings. The chip's VDD straps are taken 45 um above the core's
+lower edge and every 180 um above it, and its VSS straps halfway between
+them. Sign-off's IR-drop analysis is fed at exactly these crossings (541
+feed points, generated from the power grid by ``make power-sources``).
 
 The requirement allows 3% static IR drop per rail from the chip's supply to
 any cell. It is split between the levels, because their drops add: 2% for
@@ -97,3 +100,34 @@ Scan shift mode sets ``scan_en`` and ``test_mode`` high and runs ``clk`` at
 ``test_mode`` holds the register-clock gate on, holds both reset
 synchronisers released and disables every SRAM. ``test_mode`` must be low in
 functional operation.
+
+8. Hand-off Views
+=================
+
+``make views`` writes the views that chip integration takes into
+``build/rmsc/views/``: the GDS, the abstract (``rmsc.lef``), the final
+netlist (``rmsc.v``), the extracted parasitics (``rmsc.spef``), the
+constraints of both modes as the timer read them (``rmsc_func.sdc``,
+``rmsc_shift.sdc``) and a Liberty timing model of the functional mode at
+each corner (``rmsc_slow.lib``, ``rmsc_typ.lib``, ``rmsc_fast.lib``).
+
+The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
+routes across it on TopMetal2 only. The supply pins are the TopMetal1
+straps of section 6.
+
+Each model was written in a session with its corner alone, from propagated
+clocks and with no driving cell on the inputs, so its arcs start and end at
+the pins. The following points must be kept in mind when the models are
+used.
+
+* The register clock is made inside the block, so the model relates the
+  AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle
+  of two ``clk`` periods for setup, or the AXI4-Lite ports must be timed
+  against ``axil_clk`` from the flat netlist and parasitics instead.
+* The model's arcs from ``clk`` to ``axil_clk`` include two of the wrong
+  sense (negative delays); the forwarded clock's latency is the positive
+  arc of each edge.
+* Input hold at ``clk`` includes the block's clock insertion delay
+  (1 to 2 ns at the slow corner), which the chip's clock tree must cover.
+* The models carry no derates or uncertainty; clock-to-output for hold
+  checks is taken from the fast model.

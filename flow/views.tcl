@@ -1,0 +1,78 @@
+# ===========================================================================
+# views.tcl : hand-off timing model, abstract and constraints
+# ===========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner    $::env(VIEWS_CORNER)
+set mode      $::env(VIEWS_MODE)
+set views_dir $::env(VIEWS_DIR)
+set design    $::env(TOP)
+file mkdir $views_dir
+
+read_db $::env(VIEWS_SOURCE)/$design.odb
+
+# One corner per session: with several loaded, the model takes the slow
+# corner's clock-to-output at the fast one too and hides hold misses
+if {$corner eq "slow"} {
+  set libraries [concat [list $::env(SLOW_CELL_LIB)] $::env(SLOW_MACRO_LIBS)]
+} elseif {$corner eq "typ"} {
+  set libraries [concat [list $::env(TYP_CELL_LIB)] $::env(TYP_MACRO_LIBS)]
+} elseif {$corner eq "fast"} {
+  set libraries [concat [list $::env(FAST_CELL_LIB)] $::env(FAST_MACRO_LIBS)]
+} else {
+  utl::error FLW 160 "unknown corner $corner"
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_constraints $::env(SDC_FUNC)
+} elseif {$mode eq "shift"} {
+  read_constraints $::env(SDC_SHIFT)
+} else {
+  utl::error FLW 161 "unknown mode $mode"
+}
+source $::env(SETRC_TCL)
+read_spef $::env(VIEWS_SOURCE)/$design.spef
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Written as read, with each port delay's reference register resolved
+if {"constraints" in $::env(VIEWS_OUTPUTS)} {
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+}
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# Every layer that the block uses is blocked whole, so the chip routes
+# over it on TopMetal2 only
+if {"abstract" in $::env(VIEWS_OUTPUTS)} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
+
+# ---------------------------------------------------------------------------
+# Timing model
+# ---------------------------------------------------------------------------
+
+if {"model" in $::env(VIEWS_OUTPUTS)} {
+  # The model's arcs start at the pins, where the chip times its own
+  # drivers. OpenSTA has no command that removes a driving cell, so a null
+  # cell is set in its place.
+  foreach port [all_inputs] {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+  }
+
+  # The model relates arcs only to clock ports. The register clock's
+  # source is the divider's gate inside the block, so its registers and
+  # the forwarded clock are timed from clk through that gate instead.
+  delete_generated_clock [get_clocks {aclk_fwd aclk}]
+
+  write_timing_model -library_name $design -cell_name $design $views_dir/${design}_$corner.lib
+}
