@@ -304,6 +304,15 @@ delayed by two more flip-flops of their own clock, so that the asynchronous
 assertion never reaches them near a clock edge. The same delayed reset holds
 the AXI4-Lite ready signals low and gates the shadow load of 5.1.
 
+Because ``aclk`` stops while both reset pins are low, the delayed reset can
+keep its released value over the stop and act only from the third ``aclk``
+edge after ``axil_rst_n`` is released. The AXI4-Lite handshake flip-flops
+(the request and response flags) therefore reset asynchronously from the
+synchroniser's output, and a transfer is taken only when its ready is also
+driven at the port. The core is in reset over such a stop and until
+``aclk`` has run for several cycles, so the late reset of CTRL and EPSILON
+never reaches a shadow load.
+
 5.1 Shadow Copy
 ---------------
 

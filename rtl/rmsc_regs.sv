@@ -72,20 +72,28 @@ module rmsc_regs (
   assign read_word  = s_axil_araddr[11:2];
 
   // Write handshake
-  // The request flip-flops have no reset. They are loaded every cycle and
-  // are kept off the port by reset_delayed_n while the register file is in
-  // reset, so the readies rise in the fifth cycle after the release.
-  assign write_ready  = write_request & reset_delayed_n;
+  // aclk stops while both resets are low, so the delayed reset can hold a
+  // stale value for the first two edges after the release. The handshake
+  // flip-flops therefore reset asynchronously with reset_n, and a transfer
+  // is taken only when its ready is also seen at the port. The readies
+  // rise in the fifth cycle after the release.
+  assign write_ready  = write_request & reset_delayed_n & reset_n;
   assign write_accept = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign write_mapped = write_word <= WORD_FRAME_COUNT;
 
-  always_ff @(posedge aclk) begin
-    write_request <= s_axil_awvalid & s_axil_wvalid & !write_ready & !bvalid;
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_request <= 1'b0;
+    end else begin
+      write_request <= s_axil_awvalid & s_axil_wvalid & !write_ready & !bvalid;
+    end
   end
 
   // Write response
-  always_ff @(posedge aclk) begin
-    if (!reset_delayed_n) begin
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      bvalid <= 1'b0;
+    end else if (!reset_delayed_n) begin
       bvalid <= 1'b0;
     end else if (write_accept) begin
       bvalid <= 1'b1;
@@ -103,16 +111,22 @@ module rmsc_regs (
   end
 
   // Read handshake
-  assign read_ready  = read_request & reset_delayed_n;
+  assign read_ready  = read_request & reset_delayed_n & reset_n;
   assign read_accept = read_ready & s_axil_arvalid;
 
-  always_ff @(posedge aclk) begin
-    read_request <= s_axil_arvalid & !read_ready & !rvalid;
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_request <= 1'b0;
+    end else begin
+      read_request <= s_axil_arvalid & !read_ready & !rvalid;
+    end
   end
 
   // Read response
-  always_ff @(posedge aclk) begin
-    if (!reset_delayed_n) begin
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      rvalid <= 1'b0;
+    end else if (!reset_delayed_n) begin
       rvalid <= 1'b0;
     end else if (read_accept) begin
       rvalid <= 1'b1;
@@ -164,8 +178,8 @@ module rmsc_regs (
 
   // Handshake outputs
   // reset_n asserts asynchronously, so these ports fall as soon as
-  // axil_rst_n falls, also while aclk is stopped. The handshake state
-  // behind them, and every register the core reads, resets synchronously.
+  // axil_rst_n falls, also while aclk is stopped. Every register the core
+  // reads resets synchronously.
   assign s_axil_awready = write_ready & reset_n;
   assign s_axil_wready  = write_ready & reset_n;
   assign s_axil_bvalid  = bvalid & reset_n;

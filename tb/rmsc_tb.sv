@@ -1997,6 +1997,27 @@ module rmsc_tb;
     frame_blanking(first, LINE_BLANKING);
     wait_frames_done(clock_count + 1000);
     check_frame_registers("after the frame configured before rst_n release");
+
+    // Both resets fall together while a read response waits for RREADY, so
+    // aclk stops with the register file's delayed reset still released.
+    // After axil_rst_n alone is released no RVALID may appear, since no
+    // read is presented.
+    repeat (2) @(negedge axil_clk);
+    s_axil_rready  = 1'b0;
+    s_axil_araddr  = ADDRESS_ID;
+    s_axil_arvalid = 1'b1;
+    wait_read_ready();
+    wait (s_axil_rvalid);
+    @(negedge clk);
+    rst_n      = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (40) @(negedge clk);
+    axil_rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    if (s_axil_rvalid) begin
+      fail("RVALID after axil_rst_n release with no read presented");
+    end
+    s_axil_rready = 1'b1;
   endtask
 
   // ===========================================================================
