@@ -61,7 +61,7 @@ ROUTE_VARIABLES     := $(CORNER_VARIABLES) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_AD
                        MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN
 ECO_VARIABLES       := $(CORNER_VARIABLES) RCX_RULES SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 \
                        ROUTING_ADJUSTMENT_METAL3 ROUTING_ADJUSTMENT_UPPER REPAIR_SLEW MAX_WIRE_LENGTH \
-                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIMIT_MARGIN ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 FINISH_VARIABLES    := $(CORNER_VARIABLES) FILL_CELLS RCX_RULES
 GDS_VARIABLES       := TECH_LEF CELL_LEF MACRO_LEFS STDCELL_GDS MACRO_GDS LAYER_MAP KLAYOUT_TECH GDS_ALLOW_EMPTY
 
@@ -80,10 +80,12 @@ ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) 
 FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/eco.odb
 GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 
-# stamp(name, files, variables)
+# stamp(name, files, variables): contents only, so that a copied build
+# folder keeps its stamps
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(2); printf '%s\n' $(foreach variable,$(3),'$(variable)=$($(variable))'); } | sha256sum > $@.new
+	@{ for file in $(2); do sha256sum < $$file || exit 1; done; \
+	  printf '%s\n' $(foreach variable,$(3),'$(variable)=$($(variable))'); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 

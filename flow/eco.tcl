@@ -36,10 +36,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Transitions and setup at the slow corner only
+# Transitions and setup at the slow corner only. Sign-off takes the slow
+# corner at the extraction's capacitance times 1.12, so limits and setup
+# keep margins over the nominal parasitics read here.
 if {$::env(ECO_SETUP)} {
   set_max_transition $::env(REPAIR_SLEW) [current_design]
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set_max_transition 1.2 [current_design]
 }

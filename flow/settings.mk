@@ -136,10 +136,11 @@ CTS_SETUP_MARGIN        := 0.5
 # Routing
 # ---------------------------------------------------------------------------
 
-# Capacity kept back for detailed routing, most on the crowded lower layers
-ROUTING_ADJUSTMENT_METAL2 := 0.65
-ROUTING_ADJUSTMENT_METAL3 := 0.5
-ROUTING_ADJUSTMENT_UPPER  := 0.15
+# Capacity kept back for detailed routing, most on the crowded lower layers.
+# 0.65, 0.5 and 0.15 overflowed in the west SRAM channels on one placement.
+ROUTING_ADJUSTMENT_METAL2 := 0.40
+ROUTING_ADJUSTMENT_METAL3 := 0.30
+ROUTING_ADJUSTMENT_UPPER  := 0.10
 ANTENNA_DIODE           := sg13g2_antennanp
 ANTENNA_ITERATIONS      := 5
 ANTENNA_MARGIN          := 10
@@ -148,8 +149,10 @@ ANTENNA_MARGIN          := 10
 # Repair on the routed block
 # ---------------------------------------------------------------------------
 
-ECO_SETUP_MARGIN        := 0.0
+ECO_SETUP_MARGIN        := 0.25
 ECO_HOLD_MARGIN         := 0.05
+# Percent kept below the slew and load limits
+ECO_LIMIT_MARGIN        := 20
 
 # ---------------------------------------------------------------------------
 # Finish

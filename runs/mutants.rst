@@ -6,10 +6,12 @@
 Record: Surviving Mutants
 ===========================
 
-``signoff run signoff/rmsc.toml --only mutants,coverage`` caught 27 of 30
-mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14),
-and coverage passed its three items. Ten more mutants were set aside by the
-tool's rule (idle SRAM pins, unused reads, scan mode). Four survived:
+``signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants``
+on the RTL with the register file's reset fix caught 26 of 30 mutants over
+all modules (bar 26) and 19 of 20 in control logic (bar 14), and coverage
+passed its three items (99.8% of lines, 98.4% of branches). Ten more mutants
+were set aside by the tool's rule (idle SRAM pins, unused reads, scan mode).
+Five survived:
 
 ==========  =====================================================  ===========================================
 Mutant      Change                                                 Reason it survives
@@ -17,6 +19,11 @@ Mutant      Change                                                 Reason it sur
 5           ``u_wint.pipeline_enable`` stuck at 1                  clock-gate enable held on: the white-plane
                                                                    registers also clock while idle, and no
                                                                    output changes; it costs power only
+7           ``u_regs.write_request`` never reset                   the request flag is loaded at every edge,
+                                                                   and ``reset_delayed_n`` and ``reset_n``
+                                                                   keep it off the port until the fifth cycle
+                                                                   after the release, so its reset shows at
+                                                                   no port
 12          clock inverted at the apply clock gate's CLK pin       in a zero-delay simulation the apply
                                                                    stages then capture half a cycle early and
                                                                    every output is the same
@@ -31,5 +38,6 @@ Mutant      Change                                                 Reason it sur
 ==========  =====================================================  ===========================================
 
 Mutant 24 was answered by a better test (the ``contrast`` frame in the
-numerics run), which did not catch it. The others change power or
-sub-cycle timing, which the bench does not observe.
+numerics run), which did not catch it. Mutant 7 is equivalent: no input
+sequence makes the design differ. The others change power or sub-cycle
+timing, which the bench does not observe.
