@@ -76,7 +76,7 @@ STITCH_INPUTS    = flow/stitch.tcl flow/check_constraints.tcl $(COMMON_TCL) $(BU
 PLACED_INPUTS    = flow/place.tcl $(COMMON_TCL) $(BUILD_DIR)/stitched.odb
 CTS_INPUTS       = flow/cts.tcl flow/hold.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
 ROUTE_INPUTS     = flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/cts.odb
-ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+ECO_INPUTS       = flow/eco.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
 FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/eco.odb
 GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 
@@ -226,13 +226,29 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.hash
 $(BUILD_DIR)/routed.odb: $(STAMP_DIR)/routed.hash
 	$(call run,flow/route.tcl,routed)
 
-# Setup and hold at the slow corner, then hold at the fast one, each on
-# parasitics extracted in a session of their own
+# scale_spef(stage): the stage's extraction at each corner's capacitance
+define scale_spef
+	python3 scripts/scale_spef.py $(BUILD_DIR)/$(1).spef $(BUILD_DIR)/$(1)_slow.spef 1.12
+	python3 scripts/scale_spef.py $(BUILD_DIR)/$(1).spef $(BUILD_DIR)/$(1)_fast.spef 0.88
+endef
+
+# Setup, slew and hold at the slow corner, then hold at the fast corner,
+# twice, each on parasitics extracted in a session of their own: the fast
+# corner's hold buffers can cost setup at the slow corner, which a session
+# with the fast corner alone cannot see
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	$(call run,flow/extract.tcl,extract_routed,EXTRACT_INPUT=routed)
+	$(call scale_spef,routed)
 	$(call run,flow/eco.tcl,eco_slow,ECO_CORNER=slow ECO_INPUT=routed ECO_OUTPUT=eco_slow ECO_SETUP=1)
 	$(call run,flow/extract.tcl,extract_eco_slow,EXTRACT_INPUT=eco_slow)
-	$(call run,flow/eco.tcl,eco_fast,ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco ECO_SETUP=0)
+	$(call scale_spef,eco_slow)
+	$(call run,flow/eco.tcl,eco_fast,ECO_CORNER=fast ECO_INPUT=eco_slow ECO_OUTPUT=eco_fast ECO_SETUP=0)
+	$(call run,flow/extract.tcl,extract_eco_fast,EXTRACT_INPUT=eco_fast)
+	$(call scale_spef,eco_fast)
+	$(call run,flow/eco.tcl,eco_slow_again,ECO_CORNER=slow ECO_INPUT=eco_fast ECO_OUTPUT=eco_slow_again ECO_SETUP=1)
+	$(call run,flow/extract.tcl,extract_eco_slow_again,EXTRACT_INPUT=eco_slow_again)
+	$(call scale_spef,eco_slow_again)
+	$(call run,flow/eco.tcl,eco_fast_again,ECO_CORNER=fast ECO_INPUT=eco_slow_again ECO_OUTPUT=eco ECO_SETUP=0)
 
 # Also writes the DEF, the netlist and the extracted parasitics
 $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash

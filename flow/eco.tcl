@@ -4,23 +4,36 @@
 
 # Hold into the SRAMs and setup on long routes read worse once extracted
 # than on the global routes. Repairs are made on the extracted parasitics,
-# and only the nets whose pins changed are routed again.
+# and only the nets whose pins changed are routed again. A last session at
+# the slow corner mends what the fast corner's hold buffers cost.
 
 source [file join [file dirname [info script]] corners.tcl]
 
 set corner $::env(ECO_CORNER)
 
+# The extraction's capacitance scaled to the corner, as sign-off takes it,
+# read ahead of the constraints, whose port delays count from the
+# registers' mean clock arrival as the parasitics give it
+read_db $build_dir/$::env(ECO_INPUT).odb
+if {$corner eq "slow"} {
+  set libraries [concat [list $::env(SLOW_CELL_LIB)] $::env(SLOW_MACRO_LIBS)]
+} else {
+  set libraries [concat [list $::env(FAST_CELL_LIB)] $::env(FAST_MACRO_LIBS)]
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_spef $build_dir/$::env(ECO_INPUT)_$corner.spef
 set ::clock_tree_built 1
-open_scene $::env(ECO_INPUT) $corner func
+read_constraints $::env(SDC_FUNC)
+source $::env(SETRC_TCL)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTING_ADJUSTMENT_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTING_ADJUSTMENT_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTING_ADJUSTMENT_UPPER)
 
-read_spef $build_dir/$::env(ECO_INPUT).spef
-
-set eco_report $report_dir/eco_$corner.rpt
+set eco_report $report_dir/$::env(ECO_OUTPUT).rpt
 file delete $eco_report
 report_corners $eco_report "Routed, extracted, before repair"
 
@@ -36,13 +49,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Transitions and setup at the slow corner only. Sign-off takes the slow
-# corner at the extraction's capacitance times 1.12, so limits and setup
-# keep margins over the nominal parasitics read here.
+# Transitions and setup at the slow corner only. The SRAMs' input slew
+# limits are tighter at the typical corner than the slow corner's slew
+# falls, so slew and load keep a margin. Scan enable and test mode are
+# constant in both modes, so their case analysis is lifted for the repair
+# of their fanout trees.
 if {$::env(ECO_SETUP)} {
+  set static_ports [get_ports {scan_en test_mode}]
   set_max_transition $::env(REPAIR_SLEW) [current_design]
+  unset_case_analysis $static_ports
   repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
     -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+  set_case_analysis 0 $static_ports
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set_max_transition 1.2 [current_design]
 }
@@ -106,7 +124,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 
 estimate_parasitics -global_routing
-report_corners $eco_report "After repair, on the global routes of the changed nets"
+report_corners $eco_report "After repair, estimated from the global routes"
 
 set channel [open $eco_report a]
 puts $channel [format "%-32s %8d" "cells added, resized or moved" $changed_cells]

@@ -149,7 +149,7 @@ ANTENNA_MARGIN          := 10
 # Repair on the routed block
 # ---------------------------------------------------------------------------
 
-ECO_SETUP_MARGIN        := 0.25
+ECO_SETUP_MARGIN        := 0.1
 ECO_HOLD_MARGIN         := 0.05
 # Percent kept below the slew and load limits
 ECO_LIMIT_MARGIN        := 20
