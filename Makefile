@@ -341,16 +341,27 @@ FIGURES_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
 
 timing-figures: $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_DIR)/$(session).rpt)
 	@mkdir -p $(REPORT_DIR)
-	{ echo "Timing figures of $(FIGURES_ODB) with $(FIGURES_SPEF)"; echo; \
+	{ echo "Timing figures of $(FIGURES_ODB) with $(FIGURES_SPEF), capacitance times 1.12 (slow) and 0.88 (fast)"; echo; \
 	  awk 'NR == 1 || FNR > 1' $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_DIR)/$(session).summary); \
 	  echo; cat $^; \
 	  for session in $(FIGURES_SESSIONS); do echo "Clock tree, $$session"; \
 	    cat $(FIGURES_DIR)/$${session}_clock/clock.rpt; echo; done; } > $(REPORT_DIR)/timing_figures.rpt
 
-$(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_SPEF) FORCE
+# The extraction's capacitance at each corner, as sign-off takes it
+CORNER_SCALE_slow := 1.12
+CORNER_SCALE_typ  := 1.0
+CORNER_SCALE_fast := 0.88
+
+$(FIGURES_DIR)/parasitics_%.spef: $(FIGURES_SPEF)
+	@mkdir -p $(FIGURES_DIR)
+	python3 scripts/scale_spef.py $< $@ $(CORNER_SCALE_$*)
+
+.SECONDEXPANSION:
+$(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_DIR)/parasitics_$$(word 2,$$(subst _, ,$$*)).spef FORCE
 	@mkdir -p $(FIGURES_DIR) $(LOG_DIR)
 	rm -f $(FIGURES_DIR)/$*.summary
 	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FIGURES_SPEF=$(FIGURES_DIR)/parasitics_$(word 2,$(subst _, ,$*)).spef \
 	  FIGURES_REPORT=$@ FIGURES_SUMMARY=$(FIGURES_DIR)/$*.summary \
 	  $(OPENROAD) -log $(LOG_DIR)/timing_figures_$*.log scripts/timing_figures.tcl
 

@@ -32,47 +32,47 @@ The first review's findings are listed with their cover.
      - flat white 1000, colour 600, EPSILON > 0 gave 1200: offset in two-pixel units, eps a quarter of its weight
      - serious
      - offset = (SC - g SW) / 2N in pixel units; eps scaled by 4N^2 (specification 3.4)
-     - model unit tests (flat cases); bench run ``numerics`` (flat_600, flat_4095)
+     - model unit tests (flat cases) pass; bench run ``numerics`` (flat_600, flat_4095) passes on the RTL and both netlists (sign-off run route-q2-e)
    * - DR2
      - only ``axil_rst_n`` released: ``aclk`` never starts, or starts with a runt
      - serious
      - third synchroniser on ``clk`` from ``rst_n`` OR ``axil_rst_n`` resets the divider alone
-     - bench run ``axil_first``
+     - bench run ``axil_first`` passes on the RTL and both netlists (route-q2-e)
    * - DR3
      - EPSILON 0, clipped flat white: divisor 0, gain and offset saturate, out 4078
      - serious
      - g = 0 where D = 0 (specification 3.4)
-     - model unit tests; bench run ``numerics`` (clip_eps0)
+     - model unit tests pass; bench run ``numerics`` (clip_eps0) passes (route-q2-e)
    * - DR4
      - ``axil_rst_n`` near the shadow load gives a mixed EPSILON for a frame
      - minor
      - cross-domain registers reset synchronously; shadow load only while the register file is out of reset; events cross as held levels
-     - bench runs ``axil_reset``, ``core_reset``
+     - bench runs ``axil_reset``, ``core_reset`` pass (route-q2-e)
    * - DR5
      - no DIV_QBITS value near 31,000 cells
      - serious
      - normalised divider operands (16-bit divisor); size decided by the first synthesis
-     - per-unit cell counts of the first synthesis at DIV_QBITS 2, 3, 4 (runs/)
+     - per-unit cell counts at DIV_QBITS 2, 3, 4: 41,503, 42,790, 44,893 (*Record: Cells by Divider Width*); DIV_QBITS 2 taken
    * - DR6
      - outline from too small a cell area
      - serious
      - outline computed by the floorplan script from the synthesised area with scan flops and the macros
-     - utilization script on the floorplan
+     - utilization script on the floorplan: 52.97% at the start (place-q2); 57.6% after routing (route-q2-c)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious
      - every macro faces south into a channel of its own
-     - global-route congestion at placement; layout picture (runs/)
+     - global-route overflow at placement: 0 in every channel (place-q2), 22 in the ``u_raw1`` channel on the placement of route-q2-d; 0 in the route stage (route-q2-d); layout pictures in runs/
    * - DR8
      - whole 3% IR drop given to the block
      - minor
      - 2% block, 1% chip TopMetal2 grid (integration notes, section 6)
-     - signoff ``ir`` with feed points at the stated TopMetal2 crossings
+     - sign-off ``ir`` fed at the 541 TopMetal2 crossings: 0.15% worst (route-q2-c), limit 2%
    * - DR9
      - SRAM read budget from optimistic figures
      - minor
      - capture flop at the macro pins; SRAM clocks may be advanced
-     - placed and signed-off timing of the SRAM read paths (runs/)
+     - SRAM read slack per macro by ``make timing-figures`` (*Record: Third Pass to GDS*); the capture flops stay away from the pins, and SRAM data outputs are buffered at the pins instead
 
 The second review's findings are listed with their cover.
 
@@ -89,14 +89,14 @@ The second review's findings are listed with their cover.
      - red edge: white 3900 / red 900 beside 3100 / 1700 gives g = -1 and offset 4800, saturated to 4092, 708 codes too dark
      - serious
      - offset stored about white mid-scale: o = C mean - g (W mean - 2048), range -2048..6140
-     - model unit test (red edge); bench run ``numerics`` (edge_red)
+     - model unit test (red edge) passes; bench run ``numerics`` (edge_red) passes (route-q2-e)
    * - R2
      - asynchronously asserted reset used as a synchronous reset changes at D near an edge; partial shadow load
      - serious
      - cross-domain registers and the shadow-load enable take the synchroniser output delayed by two more flops; AXI readies low until it releases
-     - bench runs ``axil_reset`` and ``core_reset``; structure in ``rmsc_rst_sync``
+     - bench runs ``axil_reset`` and ``core_reset`` pass; structure in ``rmsc_rst_sync``; the gate simulation of route-q2-c found that the delayed reset can stay released over a clock stop, fixed in the register file and tested at the end of ``axil_first``
    * - R3
      - a one-``aclk`` STATUS clear seen at two ``clk`` edges erases an error set at the first
      - serious
      - the core acts on the clear only in the first of the two ``clk`` cycles; a set in that cycle wins
-     - bench run ``status_clear``: the error is swept across both edges of the clear, and an error of a pair sampled at the accepting edge must stay set (fails on a clear taken in both cycles)
+     - bench run ``status_clear`` passes (route-q2-e): the error is swept across both edges of the clear, and an error of a pair sampled at the accepting edge must stay set (fails on a clear taken in both cycles)

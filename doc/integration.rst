@@ -127,7 +127,8 @@ used.
 * The model's arcs from ``clk`` to ``axil_clk`` include two of the wrong
   sense (negative delays); the forwarded clock's latency is the positive
   arc of each edge.
-* Input hold at ``clk`` includes the block's clock insertion delay
-  (1 to 2 ns at the slow corner), which the chip's clock tree must cover.
+* Input hold at ``clk`` includes the block's clock insertion delay (a
+  mean register arrival of about 2.6 ns at the slow corner, sign-off run
+  route-q2-e), which the chip's clock tree must cover.
 * The models carry no derates or uncertainty; clock-to-output for hold
   checks is taken from the fast model.

@@ -484,3 +484,11 @@ deepest logic stage                one 16 x 8 partial product with its sum,   20
 The capture flop of each SRAM read sits at the macro pins with no logic
 before it, and the SRAM clock pins may be clocked early where their address
 and write paths have room.
+
+11. RTL Freeze
+==============
+
+The RTL is frozen at commit 8fcbfa0, whose change to the register file's
+reset answered the gate simulation of run route-q2-c. The runs since then
+implement that RTL unchanged. A later change to ``rtl/`` must name in its
+commit the report line, review finding or failing test that calls for it.

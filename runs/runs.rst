@@ -18,7 +18,16 @@ slow corner), DRC from the kit's deck, and 925,760 um2 of cells after
 routing. Run route-q2-b is the same flow after one more antenna round and a
 timing repair on the global routes; sign-off judged only placement,
 routing, antenna, slack, clocks and electrical on it (hold -0.127 ns in
-func and -0.307 ns in shift mode; antennas clean).
+func and -0.307 ns in shift mode; antennas clean). Run route-q2-c is the
+flow with port and SRAM read buffers, repairs with one corner loaded and
+the ECO stage, judged by a whole recorded sign-off run (worst hold
++0.012 ns). Run route-q2-d is the same flow with the register file's reset
+fix and the ECO margins; its global route needed lower layer adjustments
+after 943 overflows at 0.65, 0.5 and 0.15 (its placement estimate showed 22
+in the ``u_raw1`` channel), and its figures are from a sign-off run stopped
+before DRC. Run route-q2-e is route-q2-d's routed database through the ECO
+stage with corner-scaled parasitics, judged by a whole recorded sign-off
+run.
 
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 Run           DIV_QBITS  Stage     WNS (ns)  TNS (ns)  Overflow   DRC      Cells     Start util.
@@ -31,6 +40,9 @@ place-q3-e    3          placed    -0.045    -0.123    0          -        42,79
 place-q2      2          placed    -0.087    -0.257    0          -        41,503    52.97%
 route-q2-a    2          GDS       -1.204    -34.51    0          clean    41,503    52.97%
 route-q2-b    2          GDS       -0.706    -3.477    0          not run  41,503    52.97%
+route-q2-c    2          GDS       -0.177    -0.664    0          clean    41,503    52.97%
+route-q2-d    2          GDS       -0.263    -0.630    0          not run  41,595    52.99%
+route-q2-e    2          GDS       -0.182    -0.182    0          @DRC@    41,595    52.99%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -42,5 +54,7 @@ The runs that decided something have a record of their own: *Record:
 First Placements (q3)* for place-q3-a to place-q3-d, *Record: Cells by
 Divider Width* for the choice of DIV_QBITS, and *Record: Placement at
 DIV_QBITS 2* for the current placed database, and *Record: First Pass to
-GDS (route-q2-a)* for the first whole sign-off run. The mutants that the
+GDS (route-q2-a)* for the first whole sign-off run, and *Record: Second Pass to GDS
+(route-q2-c)* for the second, and *Record: Third Pass to GDS (route-q2-e)*
+for route-q2-d and route-q2-e. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

@@ -35,10 +35,13 @@ foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
 
+# The extraction at the corner's capacitance, as sign-off takes it, ahead
+# of the constraints, whose port delays count from the registers' mean
+# clock arrival with wires
+read_spef $::env(FIGURES_SPEF)
 set ::clock_tree_built 1
 read_constraints [dict get $constraints $mode]
 source $::env(SETRC_TCL)
-read_spef $::env(FIGURES_SPEF)
 
 set block [ord::get_db_block]
 set scene [lindex [sta::scenes] 0]
