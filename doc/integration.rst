@@ -128,7 +128,7 @@ used.
   sense (negative delays); the forwarded clock's latency is the positive
   arc of each edge.
 * Input hold at ``clk`` includes the block's clock insertion delay (a
-  mean register arrival of about 2.6 ns at the slow corner, sign-off run
+  mean register arrival of 2.48 ns at the slow corner, sign-off run
   route-q2-e), which the chip's clock tree must cover.
 * The models carry no derates or uncertainty; clock-to-output for hold
   checks is taken from the fast model.

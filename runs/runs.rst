@@ -42,7 +42,7 @@ route-q2-a    2          GDS       -1.204    -34.51    0          clean    41,50
 route-q2-b    2          GDS       -0.706    -3.477    0          not run  41,503    52.97%
 route-q2-c    2          GDS       -0.177    -0.664    0          clean    41,503    52.97%
 route-q2-d    2          GDS       -0.263    -0.630    0          not run  41,595    52.99%
-route-q2-e    2          GDS       -0.182    -0.182    0          @DRC@    41,595    52.99%
+route-q2-e    2          GDS       -0.182    -0.182    0          clean    41,595    52.99%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
