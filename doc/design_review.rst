@@ -57,7 +57,7 @@ The first review's findings are listed with their cover.
      - outline from too small a cell area
      - serious
      - outline computed by the floorplan script from the synthesised area with scan flops and the macros
-     - utilization script on the floorplan: 52.97% at the start (place-q2); 57.6% after routing (route-q2-c)
+     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious
@@ -67,12 +67,12 @@ The first review's findings are listed with their cover.
      - whole 3% IR drop given to the block
      - minor
      - 2% block, 1% chip TopMetal2 grid (integration notes, section 6)
-     - sign-off ``ir`` fed at the 541 TopMetal2 crossings: 0.15% worst (route-q2-c), limit 2%
+     - sign-off ``ir`` fed at the 541 TopMetal2 crossings passes: 0.13% worst rail (route-q2-e), limit 2%
    * - DR9
      - SRAM read budget from optimistic figures
      - minor
      - capture flop at the macro pins; SRAM clocks may be advanced
-     - SRAM read slack per macro by ``make timing-figures`` (*Record: Third Pass to GDS*); the capture flops stay away from the pins, and SRAM data outputs are buffered at the pins instead
+     - SRAM read slack per macro by ``make timing-figures``: +0.132 ns (``u_coef0``) to +1.931 ns at the slow corner (route-q2-e, *Record: Third Pass to GDS*); the capture flops stay away from the pins, and SRAM data outputs are buffered at the pins instead
 
 The second review's findings are listed with their cover.
 
