@@ -15,6 +15,7 @@
 # run route-q2-e its last setup miss.
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
@@ -148,6 +149,13 @@ dict for {name net} $changed_nets {
   }
 }
 
+# Clock nets lose their wires too after the first session, and are routed
+# again from their guides (flow/clock_wires.tcl gives the cause)
+set rerouted_clock_nets 0
+if {$::env(ECO_REROUTE_CLOCKS)} {
+  set rerouted_clock_nets [destroy_clock_wires]
+}
+
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 utl::teeStringBegin
@@ -165,7 +173,7 @@ if {[regexp {FAIL|ERROR} $placement_findings]} {
 # routes, so antennas are repaired in the last session only, which checks
 # every net
 set start [clock seconds]
-if {$changed_cells > 0} {
+if {$changed_cells > 0 || $rerouted_clock_nets > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 set antenna_nets [check_antennas]
@@ -179,7 +187,7 @@ if {$::env(ECO_ANTENNAS)} {
 set detailed_seconds [expr {[clock seconds] - $start}]
 
 set violations 0
-if {$changed_cells > 0 && [file exists $report_dir/eco_drc.rpt]} {
+if {($changed_cells > 0 || $rerouted_clock_nets > 0) && [file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
@@ -188,6 +196,7 @@ if {$changed_cells > 0 && [file exists $report_dir/eco_drc.rpt]} {
 set channel [open $eco_report a]
 puts $channel [format "%-32s %8d" "cells added, resized or moved" $changed_cells]
 puts $channel [format "%-32s %8d" "nets routed again" [dict size $changed_nets]]
+puts $channel [format "%-32s %8d" "clock nets routed again" $rerouted_clock_nets]
 puts $channel [format "%-32s %8d" "nets held untouched" [llength $protected]]
 puts $channel [format "%-32s %8d" "router violations" $violations]
 puts $channel [format "%-32s %8d" "nets over antenna ratio" $antenna_nets]

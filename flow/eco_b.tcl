@@ -8,6 +8,7 @@
 # again only their nets.
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set mode   $::env(ECO_B_MODE)
 set corner $::env(ECO_B_CORNER)
@@ -153,7 +154,11 @@ set drc_report $report_dir/$::env(ECO_B_OUTPUT)_drc.rpt
 file delete $drc_report
 set antenna_nets 0
 set start [clock seconds]
+set rerouted_clock_nets 0
 if {$changed_cells > 0} {
+  # Stepping A's clock nets were written by an ECO session's detailed
+  # route, so they are routed again from their guides
+  set rerouted_clock_nets [destroy_clock_wires]
   detailed_route -output_drc $drc_report -verbose 1
 
   set antenna_nets [check_antennas]
@@ -179,6 +184,7 @@ puts $channel [format "%-32s %8d" "cells resized" [dict get $changes resized]]
 puts $channel [format "%-32s %8d" "cells moved" [dict get $changes moved]]
 puts $channel [format "%-32s %8d" "cells removed" $removed_cells]
 puts $channel [format "%-32s %8d" "nets routed again" [dict size $changed_nets]]
+puts $channel [format "%-32s %8d" "clock nets routed again" $rerouted_clock_nets]
 puts $channel [format "%-32s %8d" "router violations" $violations]
 puts $channel [format "%-32s %8d" "nets over antenna ratio" $antenna_nets]
 puts $channel [format "%-32s %8d" "detailed route, seconds" $detailed_seconds]

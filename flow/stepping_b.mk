@@ -54,7 +54,7 @@ endef
 B_ECO_VARIABLES := $(CORNER_VARIABLES) RCX_RULES SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 \
                    ROUTING_ADJUSTMENT_METAL3 ROUTING_ADJUSTMENT_UPPER ANTENNA_DIODE ANTENNA_ITERATIONS \
                    ANTENNA_MARGIN ECO_B_HOLD_MARGIN ECO_B_LIMIT_MARGIN FILL_CELLS
-B_ECO_INPUTS     = flow/eco_b.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl flow/common.tcl \
+B_ECO_INPUTS     = flow/eco_b.tcl flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl flow/common.tcl \
                    $(SDC_B_FUNC) $(SDC_B_SHIFT) $(CONSTRAINTS) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef
 
 $(B_STAMP_DIR)/eco.hash: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef FORCE
