@@ -263,6 +263,37 @@ the slow corner on the path through the 11 remaining rebuffer cells, and
 hold at the fast corner -0.110 ns, which the second session would have
 repaired.
 
+Two more trials on route-t2's routed database found the fix. The router
+leaves out two steps between sessions: it writes no guide updates
+(``DRT-0245 skipped writing guide updates``), and the wires it writes for
+the clock nets read back in pieces (``checkConnectivity break``, ``Objs not
+visited: frPathSeg ...``, on clock nets that neither session changed).
+
+==========================================================  ==============================
+Trial                                                       Result
+==========================================================  ==============================
+eco-t2: ``detailed_route -save_guide_updates`` in both      session 1 (func, fast) passes,
+sessions                                                    182 cells, 0 violations,
+                                                            990 s; session 2 (shift, fast)
+                                                            1,349 violations, DRT-0206,
+                                                            382 messages on clock nets
+eco-t3: session 2 (shift, fast) on route-t2's first         29 cells, 58 nets and
+session, with the wires of every clock net destroyed and    1,651 clock nets routed
+routed again from their guides                              again, 0 violations, 535 s
+eco-t4: a third session (func, slow, with setup and         18 cells, 44 nets and
+antenna repair) on eco-t3's database, clock nets routed     1,651 clock nets routed
+again                                                       again, 0 violations, 0
+                                                            antenna nets, 1,187 s
+==========================================================  ==============================
+
+The ECO stage therefore routes every clock net again from its guides in
+each session after the first (``flow/clock_wires.tcl``), and so does each
+stepping B session that changes a cell, since stepping A's clock wires come
+from an ECO session too. The first session reads the route stage's wires,
+which read back whole. The cause inside the router was not found. The
+detailed route of such a session took 535 s (eco-t3, 7 threads) and
+1,187 s (eco-t4, 6 threads, with antenna repair).
+
 The picture ``route-q2-f_routed.png`` shows the routed database of
 route-q2-f ahead of its ECO stage (``scripts/pictures.tcl`` on
 ``routed.odb``): the capture registers in the channels under each macro's
