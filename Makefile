@@ -241,22 +241,21 @@ endef
 # again for what the hold buffers cost. Each session loads one corner and
 # works on parasitics extracted in a session of their own.
 
-# eco_session(input, output, mode, corner, setup, antennas, clocks):
-# extraction of the input in a session of its own, then one repair session
-# on it; clocks = 1 routes every clock net again (flow/clock_wires.tcl)
+# eco_session(input, output, mode, corner, setup, antennas): extraction of
+# the input in a session of its own, then one repair session on it
 define eco_session
 	$(call run,flow/extract.tcl,extract_$(1),EXTRACT_INPUT=$(1))
 	$(call scale_spef,$(1))
-	$(call run,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) ECO_ANTENNAS=$(6) ECO_REROUTE_CLOCKS=$(7))
+	$(call run,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) ECO_ANTENNAS=$(6))
 endef
 
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	rm -f $(BUILD_DIR)/eco_critical_nets.txt
-	$(call eco_session,routed,eco_func_slow,func,slow,1,0,0)
-	$(call eco_session,eco_func_slow,eco_func_fast,func,fast,0,0,1)
-	$(call eco_session,eco_func_fast,eco_shift_slow,shift,slow,0,0,1)
-	$(call eco_session,eco_shift_slow,eco_shift_fast,shift,fast,0,0,1)
-	$(call eco_session,eco_shift_fast,eco,func,slow,1,1,1)
+	$(call eco_session,routed,eco_func_slow,func,slow,1,0)
+	$(call eco_session,eco_func_slow,eco_func_fast,func,fast,0,0)
+	$(call eco_session,eco_func_fast,eco_shift_slow,shift,slow,0,0)
+	$(call eco_session,eco_shift_slow,eco_shift_fast,shift,fast,0,0)
+	$(call eco_session,eco_shift_fast,eco,func,slow,1,1)
 
 # Also writes the DEF, the netlist and the extracted parasitics
 $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash

@@ -780,11 +780,20 @@ in-session estimate of the last session, before routing, read +0.103 ns,
 so the setup margin of the repair (0.1 ns) covers the estimate's error on
 the changed nets.
 
-On the clock tree of section 5.3 the stage does not yet run through: every
-detailed route after its first session leaves clock nets unconnected
-(DRT-0206, runs route-q2-f and route-t2), while a first session routes
-clean. The cause is not found (*rmsc Runs*, *Record: Closure of Stepping
-A*).
+Every session that routes also routes each clock net again from its
+guides. On the clock tree of section 5.3, a detailed route on a database
+read from disk wrote the clock nets that it had not routed itself with
+pieces missing: the extracted capacitance of the clock nets fell from
+28.5 pF to 26.7 pF in the first session of run route-q2-g. The next
+detailed route then stopped with DRT-0206 on 100 to 380 clock nets that no
+session had changed (runs route-q2-f and route-t2), and the next session's
+timing saw clock arrivals up to 0.2 ns early at the fast corner, which left
+two SRAM input pins of ``u_raw1`` 0.023 ns short of hold at sign-off (run
+route-q2-g). Saving the router's guide updates did not help. Clock nets
+routed again from their guides are written whole, and the next session
+routes clean (trials eco-t3 and eco-t4, *rmsc Runs*, *Record: Closure of
+Stepping A*). Stepping B's sessions do the same. The cause inside the
+router is not known.
 
 13. Stepping B
 ==============

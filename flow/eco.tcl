@@ -149,10 +149,10 @@ dict for {name net} $changed_nets {
   }
 }
 
-# Clock nets lose their wires too after the first session, and are routed
-# again from their guides (flow/clock_wires.tcl gives the cause)
+# A session that routes also routes every clock net again from its guides
+# (flow/clock_wires.tcl gives the cause)
 set rerouted_clock_nets 0
-if {$::env(ECO_REROUTE_CLOCKS)} {
+if {$changed_cells > 0} {
   set rerouted_clock_nets [destroy_clock_wires]
 }
 
@@ -173,7 +173,7 @@ if {[regexp {FAIL|ERROR} $placement_findings]} {
 # routes, so antennas are repaired in the last session only, which checks
 # every net
 set start [clock seconds]
-if {$changed_cells > 0 || $rerouted_clock_nets > 0} {
+if {$changed_cells > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 set antenna_nets [check_antennas]
@@ -187,7 +187,7 @@ if {$::env(ECO_ANTENNAS)} {
 set detailed_seconds [expr {[clock seconds] - $start}]
 
 set violations 0
-if {($changed_cells > 0 || $rerouted_clock_nets > 0) && [file exists $report_dir/eco_drc.rpt]} {
+if {$changed_cells > 0 && [file exists $report_dir/eco_drc.rpt]} {
   set channel [open $report_dir/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
