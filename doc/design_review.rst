@@ -57,22 +57,22 @@ The first review's findings are listed with their cover.
      - outline from too small a cell area
      - serious
      - outline computed by the floorplan script from the synthesised area with scan flops and the macros
-     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register (route-q2-f)
+     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious
      - every macro faces south into a channel of its own
-     - global-route overflow at placement: 22 in the ``u_raw1`` channel on the placement of route-q2-d, from 400 nets leaving it against 307 tracks; with the capture registers at the pins, a capped channel mouth and the router's layer shares in the placer, 0 in every channel (place-t1, route-q2-f); 0 router violations (route-q2-f); layout pictures in runs/
+     - global-route overflow at placement: 22 in the ``u_raw1`` channel on the placement of route-q2-d, from 400 nets leaving it against 307 tracks; with the capture registers at the pins, a capped channel mouth and the router's layer shares in the placer, 0 in every channel (place-t1, route-q2-f, route-q2-g); 0 router violations and DRC clean (route-q2-h); layout pictures in runs/
    * - DR8
      - whole 3% IR drop given to the block
      - minor
      - 2% block, 1% chip TopMetal2 grid (integration notes, section 6)
-     - sign-off ``ir`` fed at the 541 TopMetal2 crossings passes: 0.13% worst rail (route-q2-e), limit 2%
+     - sign-off ``ir`` fed at the 541 TopMetal2 crossings passes: 0.13% worst rail (route-q2-e), 0.125% (route-q2-h), limit 2%
    * - DR9
      - SRAM read budget from optimistic figures
      - minor
      - capture flop at the macro pins; SRAM clocks may be advanced
-     - SRAM read slack per macro by ``make timing-figures``: +0.132 ns (``u_coef0``) to +1.931 ns at the slow corner with the capture flops up to 1,661 um away (route-q2-e); with the capture registers moved under their pins (within 24 um), +1.283 ns (``u_coef0``) to +2.189 ns on the placement estimate (route-q2-f, *Record: Closure of Stepping A*); routed figures not yet measured
+     - SRAM read slack per macro by ``make timing-figures``: +0.132 ns (``u_coef0``) to +1.931 ns at the slow corner with the capture flops up to 1,661 um away (route-q2-e); with the capture registers moved under their pins (within 24 um), +1.283 ns (``u_coef0``) to +2.189 ns on the placement estimate (route-q2-f), and +1.017 ns (``u_coef1``) to +2.070 ns routed and extracted (route-q2-h, *Record: Closure of Stepping A (route-q2-f to route-q2-h)*)
 
 The second review's findings are listed with their cover.
 

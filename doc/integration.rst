@@ -162,7 +162,8 @@ derates, early and late       5%          5%
 Stepping A's views come from its final database. Stepping B's come from the
 database of its ECO, which starts from stepping A's final database, adds
 delay cells where hold at 60 ps uncertainty is short, moves no cell of
-stepping A and routes again only the nets that it touched.
+stepping A, and routes again the nets that it touched and every clock net
+(their cells, places and sinks stay as in stepping A).
 
 * The GDS is streamed by KLayout from the final DEF with the kit's cell and
   SRAM layouts.

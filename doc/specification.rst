@@ -370,7 +370,18 @@ between 2.04 and 2.60 ns and the branch means between 2.03 and 2.42 ns at
 the slow corner (0.61 ns of skew). The balancing brings the registers to
 2.44 to 2.65 ns (0.22 ns) for 0.30 ns more mean insertion delay and about
 110 delay cells. The SRAM clock pins arrive with the registers, without
-useful skew. Routed figures are in *rmsc Runs*.
+useful skew, on the placement estimate.
+
+Routed and extracted (run route-q2-h), the sinks of ``clk`` arrive between
+2.365 and 2.883 ns at the slow corner, mean 2.503 ns: 0.519 ns of skew by
+the project's clock report and 0.420 ns by sign-off's figure, against the
+target of 0.30 ns. The latest sinks are the clock pins of ``u_raw1``
+(2.883 ns) and ``u_raw0`` (2.826 ns). The last of seven delay buffers
+that the tree builder put in their branch drives both over a long wire
+(157 fF, 0.207 ns of slew). On the placement estimate the whole tree had
+0.215 ns of skew (route-q2-f). A buffer at each macro's clock pin, with the
+balancing judged on the routed tree, is the planned fix (*rmsc Runs*,
+*Record: Closure of Stepping A (route-q2-f to route-q2-h)*).
 
 A trunk of its own on the upper layers, with the clock gates moved to
 taps at their registers' centroids, would bring the insertion delay to
@@ -766,8 +777,8 @@ Nets that a session changes are estimated from their placement, and every
 other net keeps its extracted parasitics. Without an estimate the resizer
 times a changed net with no wire at all. Cells that a session leaves as
 they were are locked while new and resized cells are legalised, so the
-clock tree's leaves and the routed neighbours stay in place. Only the
-changed nets are routed again. Each detailed route spends minutes on pin
+clock tree's leaves and the routed neighbours stay in place. The changed
+nets and the clock nets are routed again. Each detailed route spends minutes on pin
 access however few nets it routes, so antennas are repaired once, in the
 last session.
 
@@ -804,7 +815,8 @@ derates. It is a timing ECO on stepping A's final database, made by its own
 stage (``make eco-b``): floorplan, macros, pins, clock tree and every
 placed cell of stepping A stay as they are. Fill is removed, one session
 for each mode and corner repairs transitions and hold with stepping A's
-cells locked, only the touched nets are routed again, and fill is put back.
+cells locked, the touched nets and every clock net are routed again, and
+fill is put back.
 Its constraints source stepping A's and then set the new hold uncertainty
 and transition limit.
 

@@ -2,14 +2,16 @@
 .. closure-a.rst : closure of stepping A, trials and whole run
 .. ===========================================================================
 
-=============================================
-Record: Closure of Stepping A (route-q2-f)
-=============================================
+========================================================
+Record: Closure of Stepping A (route-q2-f to route-q2-h)
+========================================================
 
 Run route-q2-e left three sign-off checks open: rtl, slack and clocks.
 Each was traced to its cause in a trial of its own, on route-q2-e's
 databases or on a trial placement, and the fixes were then taken together
-through the whole flow from a clean checkout as run route-q2-f.
+through the whole flow from a clean checkout as run route-q2-f, which
+stopped in the ECO stage. Runs route-q2-g and route-q2-h took the ECO
+stage's fix through to sign-off (sections 6 to 8).
 
 1. RTL Against Netlist (rtl-t1)
 ===============================
@@ -298,3 +300,134 @@ The picture ``route-q2-f_routed.png`` shows the routed database of
 route-q2-f ahead of its ECO stage (``scripts/pictures.tcl`` on
 ``routed.odb``): the capture registers in the channels under each macro's
 pin edge, and the clock and signal wiring of the centre column.
+
+7. Whole Run with Rerouted Clock Nets (route-q2-g)
+==================================================
+
+Run route-q2-g started from an empty build folder at commit 53c8e2c, ran
+``make route``, and went on from the ECO stage at commit 8741307, which
+changes only the ECO stage's files (the stages up to routing kept their
+stamps). It ran ``make final`` on 8 threads, then the recorded sign-off of
+``signoff/rmsc.toml``.
+
+=========================================  ==================================
+Stage                                      route-q2-g
+=========================================  ==================================
+route, after repair on the global routes   -0.173 ns (as route-t2)
+route, detailed                            0 violations, 0 antenna nets
+ECO 1, func, slow                          -0.163 to +0.153 ns setup
+                                           (estimate); 150 cells, 888 s
+ECO 2, func, fast                          hold -0.078 to +0.051 ns; 270
+                                           cells, 1,651 clock nets again
+ECO 3, shift, slow                         no change; clock nets again
+ECO 4, shift, fast                         hold -0.010 to +0.050 ns; 11 cells
+ECO 5, func, slow                          +0.034 ns setup before; 17 cells;
+                                           0 violations, 0 antenna nets
+=========================================  ==================================
+
+Sign-off (``signoff 1.6d``): SIGNOFF FAIL, 26 checks passed. rtl (7 of 7
+items) and clocks (16 of 16) passed, and failed only on the pending rows
+still listed for them. drc passed with the decap cells placed before
+routing (3 of 3, 2,626 s), and lvs, routing and antenna passed. Setup at
+the slow corner was +0.0875 ns. slack stayed open on two endpoints:
+
+.. code-block:: text
+
+   OPEN  slack  fail hold/func/fast_1p32V_m40C: -0.023043 ns (at least 0),
+                u_in/slot_pair$_DFF_PN0_/Q to u_raw1/u_macro/A_REN;
+                2 of 13114 endpoints miss, by 0.03849 ns in all
+
+The fast-corner session had left +0.051 ns on that path. The same path,
+timed at the fast corner on each session's database and extraction
+(``report_checks`` in a scratch session):
+
+==============================  ===========  ================  =========
+Database                        A_CLK (ns)   launch CLK (ns)   A_REN
+==============================  ===========  ================  =========
+after ECO 1 (input of ECO 2)    1.146        1.076             +0.089
+after ECO 2                     1.342        1.169             -0.019
+after ECO 4                     1.342        1.169             -0.018
+==============================  ===========  ================  =========
+
+The clock arrived 0.196 ns later at the SRAM and 0.092 ns later at the
+launching flip-flop once ECO 2 had routed the clock nets again. The
+extracted capacitance of the clock nets was 28.5 pF after the route stage,
+26.7 pF after ECO 1 and 28.5 pF after every later session: the first
+session, which did not route the clock nets itself, wrote them with
+pieces missing. That is the same fault that stopped route-q2-f's second
+session with DRT-0206, and it also made ECO 2 repair hold against early
+clocks. So every session that routes now routes the clock nets again, the
+first one too (commit 22c9d3e), and the pending rows of rtl and clocks are
+removed.
+
+8. Whole Run to Sign-off (route-q2-h)
+=====================================
+
+Run route-q2-h is route-q2-g's build folder up to the routed database
+(copied with its stamps: the inputs of those stages are the same at both
+commits), taken on through the ECO stage, fill and GDS at commit 22c9d3e
+on 8 threads (``make final``). The recorded sign-off run and the project's
+own checks ran at commit 941b1d5, which removes the pending rows and
+changes no input of the flow; they are the targets of ``make signoff``,
+started as parallel ``make`` calls and one ``signoff run --record``.
+
+======================  ==========  ==========  ========  ===============
+ECO session             Hold before Hold after  Cells     Detailed route
+======================  ==========  ==========  ========  ===============
+1  func, slow           -0.286      +0.056      150       746 s
+2  func, fast           -0.085      +0.050      169       909 s
+3  shift, slow          +0.237      +0.237      0         none
+4  shift, fast          +0.049      +0.051      1         829 s
+5  func, slow           +0.170      +0.170      18        1,613 s
+======================  ==========  ==========  ========  ===============
+
+Setup at the slow corner went from -0.163 ns before the first session to
++0.153 ns on its estimate, and the last session started at +0.024 ns and
+repaired to +0.110 ns on its estimate. Every session that routed also
+routed the 1,650 or 1,651 clock nets again, ended with 0 router violations,
+and the last one left 0 nets over the antenna ratio. The clock nets'
+extracted capacitance was 28.5 pF after the first session, 28.6 pF after
+the second and 28.5 pF on the final database.
+
+Sign-off of ``signoff/rmsc.toml`` (``signoff 1.6d``, recorded in
+``runs/signoff.csv``): SIGNOFF PASS, 29 checks passed, none failed, and
+frozen, rebuilt, levels, faults and record not applicable. The slack
+figures, and the ECO stage's own timing figures on the
+final database (``make timing-figures``, one mode and one corner in each
+session), agree within 1 ps:
+
+=====  ======  ===============  ===============  ==============  ==============
+Mode   Corner  Setup, sign-off  Setup, own       Hold, sign-off  Hold, own
+=====  ======  ===============  ===============  ==============  ==============
+func   slow    +0.0803          +0.080           +0.1696         +0.170
+func   typ     +3.7458          +3.746           +0.0975         +0.098
+func   fast    +4.5312          +4.531           +0.0380         +0.038
+shift  slow    +28.616          +28.616          +0.2276         +0.228
+shift  typ     +29.855          +29.855          +0.1243         +0.124
+shift  fast    +30.546          +30.546          +0.0428         +0.043
+=====  ======  ===============  ===============  ==============  ==============
+
+The worst setup path runs from ``u_linebuf/stage3_odd`` to
+``u_qstat/quad_white[2][11]`` (+0.080 ns). The worst hold is at the fast
+corner from ``u_solver_b/gain[1]`` into ``u_coef0``'s write data
+(+0.038 ns), and in shift mode from ``pix_data[20]`` (+0.043 ns). Other figures of the run: DRC,
+LVS, routing and antenna clean with the decap cells; 0 nets over 0.8 ns of
+transition (worst 0.799 ns); 954,068 um2 of cells, 57.53% utilization;
+IR drop 0.125%; 64.27 mW; rtl 7 of 7 with 105 of 21,443 points resting on
+random runs, as the check notes.
+
+The project's own checks passed: the floorplan and scan check (and its
+failure on a rotated macro), the four-state check (and its failure with no
+reset), and the scan flush (784 passed, 0 failed, and its failure on a
+broken chain).
+
+Clock tree at the slow corner, routed: sign-off's clock skew figure is
+0.420 ns and the clock report of ``make timing-figures`` reads 0.519 ns
+(arrivals 2.365 to 2.883 ns, mean 2.503 ns, slew 0.207 ns at worst). The
+latest sinks are the clock pins of ``u_raw1`` (2.883 ns) and ``u_raw0``
+(2.826 ns), which the last of seven delay buffers that the tree builder
+put in their branch (``delaybuf_55_clk`` to ``delaybuf_61_clk``) drives
+over a long wire (157 fF, 0.207 ns of slew). On the placement estimate
+the whole tree had 0.215 ns of skew (route-q2-f). The target of 0.30 ns is missed; the
+clocks check passes (16 of 16). A buffer at each macro's clock pin,
+balanced on the routed tree, is the fix not yet made.

@@ -50,12 +50,18 @@ route-t1      2          route     -1.007    -1.075    0          not run  41,59
 route-q2-f    2          ECO (1)   -0.234    not read  0          0 (dr)   41,591    53.09%
 route-t2      2          ECO (1)   -0.163    -0.223    0          0 (dr)   41,591    53.09%
 b-q2-e        2          GDS (B)   -0.183    -0.183    0          clean    41,595    52.99%
+eco-t2        2          ECO (2)   not read  not read  0          stopped  41,591    53.09%
+eco-t3        2          ECO (2)   not read  not read  0          0 (dr)   41,591    53.09%
+eco-t4        2          ECO (3)   not read  not read  0          0 (dr)   41,591    53.09%
+route-q2-g    2          GDS       +0.087    0.000     0          clean    41,591    53.09%
+route-q2-h    2          GDS       +0.080    0.000     0          clean    41,591    53.09%
+B_ROW
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
 
 The rows from eco-q2-e on belong to the closure of stepping A and to
-stepping B (*Record: Closure of Stepping A (route-q2-f)*, *Record:
+stepping B (*Record: Closure of Stepping A (route-q2-f to route-q2-h)*, *Record:
 Stepping B ECO (b-q2-e)*). eco-q2-e is the new ECO stage on route-q2-e's
 routed database, timed by sign-off's slack check; rtl-t1 is the rtl check
 on a database of the new synthesis; place-t1 and route-t1 are the trials of
@@ -65,8 +71,14 @@ stopped in the ECO stage's second session (figures of its first session's
 database, by sign-off's slack check); route-t2 is route-q2-f's databases
 from the clock tree on with the route stage's repair by sizing alone
 (figures of the extraction before its first ECO session); b-q2-e is the
-stepping B ECO with its whole sign-off run. "dr" marks the router's own
-count.
+stepping B ECO with its whole sign-off run. eco-t2 to eco-t4 are ECO
+sessions on route-t2's databases that found why a second session's
+detailed route failed; route-q2-g is the whole flow with that fix, from a
+clean checkout (its hold at the fast corner missed by 0.023 ns); route-q2-h
+is route-q2-g's routed database through the corrected ECO stage, with its
+whole sign-off run (*Record: Closure of Stepping A (route-q2-f to route-q2-h)*, sections 7
+and 8).
+B_TEXT "dr" marks the router's own count.
 
 2. Records
 ==========
@@ -77,7 +89,8 @@ Divider Width* for the choice of DIV_QBITS, and *Record: Placement at
 DIV_QBITS 2* for the current placed database, and *Record: First Pass to
 GDS (route-q2-a)* for the first whole sign-off run, and *Record: Second Pass to GDS
 (route-q2-c)* for the second, and *Record: Third Pass to GDS (route-q2-e)*
-for route-q2-d and route-q2-e, *Record: Closure of Stepping A
-(route-q2-f)* for the closure trials and run route-q2-f, and *Record:
+for route-q2-d and route-q2-e, *Record: Closure of Stepping A (route-q2-f to
+route-q2-h)* for the closure trials and runs route-q2-f to route-q2-h,
+and *Record:
 Stepping B ECO (b-q2-e)* for stepping B. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.
