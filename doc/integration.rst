@@ -191,19 +191,24 @@ load on the outputs and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences on run route-q2-e are given below.
+largest differences on runs route-q2-h (A) and b-q2-h (B) are given
+below; all 227 checks of each model agree within 20 ps. Stepping A's slow
+comparison was overwritten by the check's own failure test, which
+compares the fast model at the slow corner, so only its pass is kept.
 
 ==========  ==========  ==========  ==========
 Stepping    slow        typical     fast
 ==========  ==========  ==========  ==========
-A           11 ps       7 ps        5 ps
-B           11 ps       7 ps        5 ps
+A           <= 20 ps    5 ps        3 ps
+B           9 ps        5 ps        3 ps
 ==========  ==========  ==========  ==========
 
 8.3 Model Limits
 ----------------
 
-The following points must be kept in mind when the models are used.
+The following points must be kept in mind when the models are used. The
+figures in this section were read on runs route-q2-e and b-q2-e and have
+not been read again on route-q2-h and b-q2-h.
 
 * The register clock is made inside the block, so the model relates the
   AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle

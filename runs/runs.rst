@@ -55,14 +55,14 @@ eco-t3        2          ECO (2)   not read  not read  0          0 (dr)   41,59
 eco-t4        2          ECO (3)   not read  not read  0          0 (dr)   41,591    53.09%
 route-q2-g    2          GDS       +0.087    0.000     0          clean    41,591    53.09%
 route-q2-h    2          GDS       +0.080    0.000     0          clean    41,591    53.09%
-B_ROW
+b-q2-h        2          GDS (B)   +0.081    0.000     0          clean    41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
 
 The rows from eco-q2-e on belong to the closure of stepping A and to
 stepping B (*Record: Closure of Stepping A (route-q2-f to route-q2-h)*, *Record:
-Stepping B ECO (b-q2-e)*). eco-q2-e is the new ECO stage on route-q2-e's
+Stepping B ECO (b-q2-e and b-q2-h)*). eco-q2-e is the new ECO stage on route-q2-e's
 routed database, timed by sign-off's slack check; rtl-t1 is the rtl check
 on a database of the new synthesis; place-t1 and route-t1 are the trials of
 the SRAM port registers, channels and decap (route-t1 stopped during
@@ -76,9 +76,10 @@ sessions on route-t2's databases that found why a second session's
 detailed route failed; route-q2-g is the whole flow with that fix, from a
 clean checkout (its hold at the fast corner missed by 0.023 ns); route-q2-h
 is route-q2-g's routed database through the corrected ECO stage, with its
-whole sign-off run (*Record: Closure of Stepping A (route-q2-f to route-q2-h)*, sections 7
-and 8).
-B_TEXT "dr" marks the router's own count.
+whole sign-off run (*Record: Closure of Stepping A (route-q2-f to
+route-q2-h)*, sections 7 and 8); b-q2-h is the stepping B ECO on
+route-q2-h's database with its whole sign-off run, where frozen placement
+failed on one moved cell. "dr" marks the router's own count.
 
 2. Records
 ==========
@@ -92,5 +93,5 @@ GDS (route-q2-a)* for the first whole sign-off run, and *Record: Second Pass to 
 for route-q2-d and route-q2-e, *Record: Closure of Stepping A (route-q2-f to
 route-q2-h)* for the closure trials and runs route-q2-f to route-q2-h,
 and *Record:
-Stepping B ECO (b-q2-e)* for stepping B. The mutants that the
+Stepping B ECO (b-q2-e and b-q2-h)* for stepping B. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

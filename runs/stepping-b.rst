@@ -2,9 +2,9 @@
 .. stepping-b.rst : stepping B ECO on stepping A's routed databases
 .. ===========================================================================
 
-=================================
-Record: Stepping B ECO (b-q2-e)
-=================================
+===========================================
+Record: Stepping B ECO (b-q2-e and b-q2-h)
+===========================================
 
 Stepping B's ECO stage (``make eco-b``) was first run on route-q2-e's final
 database, while stepping A's closure went on, to size the ECO and to try
@@ -55,3 +55,62 @@ The models of both steppings agreed with the full design within 11, 7 and
 5 ps at the slow, typical and fast corners (``make check-views``), and the
 fast model compared with the design at the slow corner failed as it must,
 226 of 227 checks over.
+
+3. Run b-q2-h
+=============
+
+Run b-q2-h is the stepping B ECO (``make eco-b``, 8 threads) on route-q2-h's
+final database, at commit 941b1d5, with its recorded sign-off run. Since
+stepping A's clock wires come from an ECO session, each B session that
+changes a cell routes every clock net again (*Record: Closure of Stepping
+A (route-q2-f to route-q2-h)*, section 6).
+
+=====================  ==========  ========  =========  ==============
+Session                Hold        Added     Resized    Detailed route
+                       before                and moved
+=====================  ==========  ========  =========  ==============
+func, slow             +0.150      0         0          none
+func, fast             +0.018      50        0          1,251 s
+shift, fast            +0.047      1         0          779 s
+shift, slow            +0.225      1         1 and 1    993 s
+=====================  ==========  ========  =========  ==============
+
+Hold is shown with 60 ps of uncertainty at the session's corner. The
+shift-mode session at the slow corner found 12 pins of ``u_qstat`` at the
+0.8 ns transition limit and resized their driver ``u_qstat/fanout23541``;
+the larger cell did not fit its place, and legalisation moved it by one
+site (0.48 um), with the warning FLW-0204.
+
+Sign-off of ``signoff/rmsc_b.toml`` (``signoff 1.6d``, recorded in
+``runs/signoff.csv``): SIGNOFF FAIL, 29 checks passed and frozen failed:
+
+.. code-block:: text
+
+   FAIL  frozen  6 of 7 items passed
+                 fail placement: 1 changes: u_qstat.fanout23541
+                 (was 908.16 914.76 MX, is 907.68 914.76 MX)
+
+===============================  =======================================
+Figure                           b-q2-h
+===============================  =======================================
+cells added, resized, moved      52, 1, 1; 0 removed
+nets routed again                330 (sign-off's figure)
+ECO size                         0.102% (goal at most 4%)
+setup, func slow / typ / fast    +0.0812 / +3.7462 / +4.5320 ns
+hold, func slow / typ / fast     +0.1768 / +0.1036 / +0.0422 ns
+hold, shift slow / typ / fast    +0.2263 / +0.1220 / +0.0502 ns
+transitions                      electrical passes at 0.8 ns
+DRC, LVS, routing, antenna       clean
+equiv with stepping A            passes
+clock skew (sign-off's figure)   0.419 ns, slow corner
+===============================  =======================================
+
+Hold is timed with 60 ps of uncertainty. The miss stands in
+``signoff/pending`` as ``rmsc_b:frozen:placement``.
+
+A trial of the fix (b-t5: every stepping A cell marked dont_touch during
+the repair, so that only buffers are added) stopped at once with RSZ-3006
+(``Failed to insert buffer before loads``): a dont_touch cell's pins may
+not be reconnected either, so no buffer can be put ahead of its loads.
+The fix to make is to put a moved cell back at its size and place, mark
+that cell alone dont_touch, and buffer its net; it is not yet written.
