@@ -63,7 +63,8 @@ ROUTE_VARIABLES     := $(CORNER_VARIABLES) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_AD
                        MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN DECAP_CELLS DECAP_CAPACITANCE DECAP_TARGET
 ECO_VARIABLES       := $(CORNER_VARIABLES) RCX_RULES SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 \
                        ROUTING_ADJUSTMENT_METAL3 ROUTING_ADJUSTMENT_UPPER REPAIR_SLEW MAX_WIRE_LENGTH \
-                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIMIT_MARGIN ECO_PROTECT_SLACK ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
+                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIMIT_MARGIN ECO_PROTECT_SLACK ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN \
+                       CLOCK_BUFFERS CTS_DELAY_CELLS CTS_DELAY_ESTIMATES ECO_CLOCK_WINDOW
 FINISH_VARIABLES    := $(CORNER_VARIABLES) FILL_CELLS DECAP_CELLS RCX_RULES
 GDS_VARIABLES       := TECH_LEF CELL_LEF MACRO_LEFS STDCELL_GDS MACRO_GDS LAYER_MAP KLAYOUT_TECH GDS_ALLOW_EMPTY
 
@@ -76,9 +77,9 @@ PINS_INPUTS      = flow/pins.tcl $(COMMON_TCL) $(BUILD_DIR)/grid.odb
 GLOBAL_INPUTS    = flow/global_place.tcl $(COMMON_TCL) $(BUILD_DIR)/pins.odb
 STITCH_INPUTS    = flow/stitch.tcl flow/check_constraints.tcl $(COMMON_TCL) $(BUILD_DIR)/global.odb
 PLACED_INPUTS    = flow/place.tcl $(COMMON_TCL) $(BUILD_DIR)/stitched.odb
-CTS_INPUTS       = flow/cts.tcl flow/hold.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
+CTS_INPUTS       = flow/cts.tcl flow/clock_balance.tcl flow/hold.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
 ROUTE_INPUTS     = flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/cts.odb
-ECO_INPUTS       = flow/eco.tcl flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+ECO_INPUTS       = flow/eco.tcl flow/clock_balance.tcl flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
 FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/eco.odb
 GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 
@@ -241,21 +242,24 @@ endef
 # again for what the hold buffers cost. Each session loads one corner and
 # works on parasitics extracted in a session of their own.
 
-# eco_session(input, output, mode, corner, setup, antennas): extraction of
-# the input in a session of its own, then one repair session on it
+# eco_session(input, output, mode, corner, setup, antennas, balance):
+# extraction of the input in a session of its own, then one repair session
+# on it
 define eco_session
 	$(call run,flow/extract.tcl,extract_$(1),EXTRACT_INPUT=$(1))
 	$(call scale_spef,$(1))
-	$(call run,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) ECO_ANTENNAS=$(6))
+	$(call run,flow/eco.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) \
+	  ECO_ANTENNAS=$(6) ECO_BALANCE=$(7))
 endef
 
+# The first session also balances the clock latencies on the routed tree
 $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	rm -f $(BUILD_DIR)/eco_critical_nets.txt
-	$(call eco_session,routed,eco_func_slow,func,slow,1,0)
-	$(call eco_session,eco_func_slow,eco_func_fast,func,fast,0,0)
-	$(call eco_session,eco_func_fast,eco_shift_slow,shift,slow,0,0)
-	$(call eco_session,eco_shift_slow,eco_shift_fast,shift,fast,0,0)
-	$(call eco_session,eco_shift_fast,eco,func,slow,1,1)
+	$(call eco_session,routed,eco_func_slow,func,slow,1,0,1)
+	$(call eco_session,eco_func_slow,eco_func_fast,func,fast,0,0,0)
+	$(call eco_session,eco_func_fast,eco_shift_slow,shift,slow,0,0,0)
+	$(call eco_session,eco_shift_slow,eco_shift_fast,shift,fast,0,0,0)
+	$(call eco_session,eco_shift_fast,eco,func,slow,1,1,0)
 
 # Also writes the DEF, the netlist and the extracted parasitics
 $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash

@@ -84,18 +84,59 @@ if {$corner eq "slow"} {
 # Setup is not repaired: a hold buffer is only placed where setup keeps its slack
 repair_timing -hold -hold_margin $::env(ECO_B_HOLD_MARGIN)
 
-# Cells of stepping A stay in place, and only new and resized cells move
-set placement_status [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    dict set placement_status $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Cells of stepping A keep their size and place during legalisation: only
+# new and resized cells move
+proc legalise_changed_cells {block cells_before} {
+  set placement_status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set placement_status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $placement_status {
+    [$block findInst $name] setPlacementStatus $status
   }
 }
-detailed_placement
-dict for {name status} $placement_status {
-  [$block findInst $name] setPlacementStatus $status
+
+# A cell of stepping A that was resized beyond its free space has moved in
+# legalisation, which the frozen placement forbids. It goes back to its
+# size, place and orientation and is marked dont_touch, so that it keeps
+# them in this session and the later ones. Returns the cells put back.
+proc restore_moved_cells {block cells_before} {
+  set restored [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    lappend restored $name
+  }
+  return $restored
+}
+
+legalise_changed_cells $block $cells_before
+set restored_cells [restore_moved_cells $block $cells_before]
+if {[llength $restored_cells] > 0} {
+  utl::info FLW 205 "[llength $restored_cells] cells of stepping A put back in place: [join $restored_cells { }]"
+  # The transitions that their resizing repaired are repaired again, now
+  # by buffers on their nets
+  if {$corner eq "slow"} {
+    unset_case_analysis $static_ports
+    repair_design -slew_margin $::env(ECO_B_LIMIT_MARGIN) -cap_margin $::env(ECO_B_LIMIT_MARGIN)
+    set_case_analysis $static_value $static_ports
+  }
+  legalise_changed_cells $block $cells_before
 }
 
 # Nets on new, resized or moved cells lose their wires and are routed again
@@ -127,7 +168,7 @@ foreach inst [$block getInsts] {
 set removed_cells [expr {[dict size $cells_before] - [llength [$block getInsts]] + [dict get $changes added]}]
 set changed_cells [expr {[dict get $changes added] + [dict get $changes resized] + [dict get $changes moved]}]
 if {[dict get $changes moved] > 0} {
-  utl::warn FLW 204 "[dict get $changes moved] cells of stepping A moved, each one resized beyond its free space"
+  utl::error FLW 204 "[dict get $changes moved] cells of stepping A moved after they were put back"
 }
 dict for {name net} $changed_nets {
   set wire [$net getWire]
@@ -183,6 +224,7 @@ puts $channel [format "%-32s %8d" "cells added" [dict get $changes added]]
 puts $channel [format "%-32s %8d" "cells resized" [dict get $changes resized]]
 puts $channel [format "%-32s %8d" "cells moved" [dict get $changes moved]]
 puts $channel [format "%-32s %8d" "cells removed" $removed_cells]
+puts $channel [format "%-32s %8d" "cells put back in place" [llength $restored_cells]]
 puts $channel [format "%-32s %8d" "nets routed again" [dict size $changed_nets]]
 puts $channel [format "%-32s %8d" "clock nets routed again" $rerouted_clock_nets]
 puts $channel [format "%-32s %8d" "router violations" $violations]

@@ -181,6 +181,10 @@ ECO_HOLD_MARGIN         := 0.05
 ECO_PROTECT_SLACK       := 0.5
 # Percent kept below the slew and load limits
 ECO_LIMIT_MARGIN        := 20
+# Window (ns) about the mean arrival of clk at the slow corner into which
+# the first session balances the routed tree, 60 ps inside the skew
+# target of 0.30 ns for the changes that the later sessions make
+ECO_CLOCK_WINDOW        := 0.24
 
 # ---------------------------------------------------------------------------
 # Finish
