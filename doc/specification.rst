@@ -817,6 +817,16 @@ placed cell of stepping A stay as they are. Fill is removed, one session
 for each mode and corner repairs transitions and hold with stepping A's
 cells locked, the touched nets and every clock net are routed again, and
 fill is put back.
+
+A cell of stepping A that the transition repair resizes may not fit its
+place: legalisation then moves it, which the frozen placement forbids
+(``u_qstat/fanout23541``, moved 0.48 um in run b-q2-h). Such a cell goes
+back to its size, place and orientation, is marked dont_touch, and its
+net is buffered by the repair instead; the new cells are then legalised
+with every cell of stepping A locked. A session ends with an error if a
+cell of stepping A has still moved. On b-q2-h's shift-mode input at the
+slow corner this put ``u_qstat/fanout23541`` back and added one buffer on
+its net, with the router clean (trial b-fix-t1).
 Its constraints source stepping A's and then set the new hold uncertainty
 and transition limit.
 

@@ -16,6 +16,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_routed.tcl]
 
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
@@ -73,6 +75,25 @@ global_route -start_incremental
 # (RSZ-0074, no global route to one of the pins).
 estimate_parasitics -placement
 read_spef $build_dir/${input}_$corner.spef
+
+# Clock latencies on the routed tree. The tree stage balanced them on the
+# placement estimate to 0.215 ns of skew at the slow corner (run
+# route-q2-f), but routed and extracted they spread over 0.519 ns (run
+# route-q2-h): the u_raw0 and u_raw1 clock pins and two line-buffer capture
+# branches came 0.15 to 0.38 ns after the mean, behind chains of the
+# builder's delay buffers, and the tree stage can only add delay. The
+# first session balances the sinks of clk into a window about their mean
+# on the extraction: delay cells ahead of early subtrees, chain buffers out
+# of late ones. Every clock net is routed again below.
+if {$::env(ECO_BALANCE)} {
+  set ::dbu [$block getDbUnitsPerMicron]
+  set ::cell_delay [dict create {*}$::env(CTS_DELAY_ESTIMATES)]
+  set balance_line [balance_routed_tree]
+  utl::info FLW 135 $balance_line
+  set channel [open $eco_report a]
+  puts $channel $balance_line
+  close $channel
+}
 
 # Transitions and setup in the functional mode. The SRAMs' input slew
 # limits are tighter at the typical corner than the slow corner's slew
@@ -140,6 +161,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed_nets [$net getName] $net
     }
+  }
+}
+# Cells that the session removed
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed_cells
   }
 }
 dict for {name net} $changed_nets {

@@ -201,11 +201,13 @@ check-views: views
 	$(call check_models,$(FINAL_DIR),$(REPORT_DIR),$(SDC_FUNC),$(VIEWS_DIR),$(LOG_DIR))
 	$(call check_models,$(B_FINAL_DIR),$(B_REPORT_DIR),$(SDC_B_FUNC),$(B_VIEWS_DIR),$(B_LOG_DIR))
 
-# The check must reject the fast model against the design at the slow corner
+# The check must reject the fast model against the design at the slow
+# corner. Its reports and logs go to folders of their own, so that the
+# slow corner's real check keeps its own.
 test-check-views: views
-	! $(MAKE) --no-print-directory check-model CHECK_SOURCE=$(FINAL_DIR) CHECK_DIR=$(REPORT_DIR)/views_check \
-	  CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=slow CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_fast.lib CHECK_LOGS=$(LOG_DIR)
-	grep "differ from the design by more than" $(LOG_DIR)/check_views_model_slow.log
+	! $(MAKE) --no-print-directory check-model CHECK_SOURCE=$(FINAL_DIR) CHECK_DIR=$(REPORT_DIR)/views_check_test \
+	  CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=slow CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_fast.lib CHECK_LOGS=$(LOG_DIR)/views_check_test
+	grep "differ from the design by more than" $(LOG_DIR)/views_check_test/check_views_model_slow.log
 
 # ---------------------------------------------------------------------------
 # Sign-off
