@@ -349,7 +349,8 @@ and the divider's gate that makes ``aclk``. The forwarded clock
 ``aclk_fwd`` leaves at ``axil_clk`` from a leaf of the ``aclk`` branch, so
 that the AXI4-Lite port registers and the pin share one clock arrival.
 
-The tree is built in four steps by the clock tree stage:
+The tree is built in four steps by the clock tree stage, and balanced in a
+fifth by the ECO stage:
 
 1. The tree builder makes leaves of at most 8 registers within 60 um (the
    kit's fanout limit of 8 binds clock nets too) and a trunk of
@@ -372,16 +373,28 @@ the slow corner (0.61 ns of skew). The balancing brings the registers to
 110 delay cells. The SRAM clock pins arrive with the registers, without
 useful skew, on the placement estimate.
 
-Routed and extracted (run route-q2-h), the sinks of ``clk`` arrive between
-2.365 and 2.883 ns at the slow corner, mean 2.503 ns: 0.519 ns of skew by
-the project's clock report and 0.420 ns by sign-off's figure, against the
-target of 0.30 ns. The latest sinks are the clock pins of ``u_raw1``
-(2.883 ns) and ``u_raw0`` (2.826 ns). The last of seven delay buffers
-that the tree builder put in their branch drives both over a long wire
-(157 fF, 0.207 ns of slew). On the placement estimate the whole tree had
-0.215 ns of skew (route-q2-f). A buffer at each macro's clock pin, with the
-balancing judged on the routed tree, is the planned fix (*rmsc Runs*,
-*Record: Closure of Stepping A (route-q2-f to route-q2-h)*).
+Routed and extracted (run route-q2-h), the sinks of ``clk`` arrived
+between 2.365 and 2.883 ns at the slow corner, mean 2.503 ns: 0.519 ns of
+skew by the project's clock report and 0.420 ns by sign-off's figure,
+against the target of 0.30 ns. The late sinks were the clock pins of
+``u_raw1`` (2.883 ns), ``u_raw0`` (2.826 ns) and ``u_raw4`` (2.714 ns) and
+three of the line buffer's capture branches (2.63 to 2.79 ns), each behind
+a chain of the builder's delay buffers (``sg13g2_buf_16``, about 0.11 ns
+each), which the balancing of step 4 can lengthen but not shorten.
+
+5. The first ECO session balances once more on the extraction of the
+   routed tree: a window of 0.24 ns (``ECO_CLOCK_WINDOW``) about the
+   sinks' mean arrival, delay cells ahead of early subtrees as in step 4,
+   and a buffer of a chain (one load, its driver within 600 um of that
+   load) taken out ahead of a subtree with a sink after the window, as
+   long as the subtree's earliest sink, less that buffer's delay, stays
+   inside the window. The window lies 60 ps inside the target for what the
+   later sessions change.
+
+On route-q2-h's routed database this step added 2 delay cells and removed
+5 chain buffers, and after the session's route and extraction the sinks
+arrived between 2.381 and 2.636 ns: 0.254 ns of skew (trial balance-t1,
+*rmsc Runs*, *Record: Release 1.0*).
 
 A trunk of its own on the upper layers, with the clock gates moved to
 taps at their registers' centroids, would bring the insertion delay to

@@ -56,6 +56,8 @@ eco-t4        2          ECO (3)   not read  not read  0          0 (dr)   41,59
 route-q2-g    2          GDS       +0.087    0.000     0          clean    41,591    53.09%
 route-q2-h    2          GDS       +0.080    0.000     0          clean    41,591    53.09%
 b-q2-h        2          GDS (B)   +0.081    0.000     0          clean    41,591    53.09%
+balance-t1    2          ECO (1)   +0.017    0.000     0          0 (dr)   41,591    53.09%
+b-fix-t1      2          ECO (B)   not read  not read  0          0 (dr)   41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -79,7 +81,12 @@ is route-q2-g's routed database through the corrected ECO stage, with its
 whole sign-off run (*Record: Closure of Stepping A (route-q2-f to
 route-q2-h)*, sections 7 and 8); b-q2-h is the stepping B ECO on
 route-q2-h's database with its whole sign-off run, where frozen placement
-failed on one moved cell. "dr" marks the router's own count.
+failed on one moved cell. balance-t1 is the first ECO session with the
+clock balancing on the routed tree, on route-q2-h's routed database
+(figures of its extraction by ``make timing-figures`` at the slow corner),
+and b-fix-t1 is stepping B's slow shift-mode session with moved cells put
+back, on b-q2-h's input to that session (*Record: Release 1.0*).
+"dr" marks the router's own count.
 
 2. Records
 ==========
@@ -92,6 +99,8 @@ GDS (route-q2-a)* for the first whole sign-off run, and *Record: Second Pass to 
 (route-q2-c)* for the second, and *Record: Third Pass to GDS (route-q2-e)*
 for route-q2-d and route-q2-e, *Record: Closure of Stepping A (route-q2-f to
 route-q2-h)* for the closure trials and runs route-q2-f to route-q2-h,
-and *Record:
-Stepping B ECO (b-q2-e and b-q2-h)* for stepping B. The mutants that the
+*Record:
+Stepping B ECO (b-q2-e and b-q2-h)* for stepping B, and *Record: Release
+1.0* for the trials balance-t1 and b-fix-t1 and the whole runs of the
+release. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.
