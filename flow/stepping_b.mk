@@ -113,22 +113,24 @@ $(B_FINAL_DIR)/$(TOP).gds: $(B_STAMP_DIR)/gds.hash
 HOLD_AREA_START ?= $(FINAL_DIR)/$(TOP).odb
 HOLD_AREA_ODB   ?= $(B_FINAL_DIR)/$(TOP).odb
 
-# hold_area(limit): one command line
+# hold_area(limit, name): one command line, with the report and log named
 define hold_area
 HOLD_AREA_START=$(HOLD_AREA_START) HOLD_AREA_ODB=$(HOLD_AREA_ODB) HOLD_AREA_LIMIT=$(1) \
-	  HOLD_AREA_REPORT=$(B_REPORT_DIR)/hold_area.rpt \
-	  $(OPENROAD) -log $(B_LOG_DIR)/hold_area.log scripts/hold_area.tcl
+	  HOLD_AREA_REPORT=$(B_REPORT_DIR)/$(2).rpt \
+	  $(OPENROAD) -log $(B_LOG_DIR)/$(2).log scripts/hold_area.tcl
 endef
 
 hold-area-b: $(B_FINAL_DIR)/$(TOP).odb
 	@mkdir -p $(B_REPORT_DIR) $(B_LOG_DIR)
-	$(call hold_area,$(HOLD_AREA_LIMIT))
+	$(call hold_area,$(HOLD_AREA_LIMIT),hold_area)
 
-# The check must reject stepping B against a limit that its buffers exceed
+# The check must reject stepping B against a limit that its buffers
+# exceed. Its report and log have names of their own, so that the real
+# check keeps its own.
 test-hold-area-b: $(B_FINAL_DIR)/$(TOP).odb
 	@mkdir -p $(B_REPORT_DIR) $(B_LOG_DIR)
-	! $(call hold_area,0.001)
-	grep "over the limit of 0.001%" $(B_LOG_DIR)/hold_area.log
+	! $(call hold_area,0.001,hold_area_test)
+	grep "over the limit of 0.001%" $(B_LOG_DIR)/hold_area_test.log
 
 # ---------------------------------------------------------------------------
 # Hand-off views
