@@ -57,7 +57,7 @@ The first review's findings are listed with their cover.
      - outline from too small a cell area
      - serious
      - outline computed by the floorplan script from the synthesised area with scan flops and the macros
-     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h)
+     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h), 57.52% (route-q2-i)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious
@@ -67,12 +67,12 @@ The first review's findings are listed with their cover.
      - whole 3% IR drop given to the block
      - minor
      - 2% block, 1% chip TopMetal2 grid (integration notes, section 6)
-     - sign-off ``ir`` fed at the 541 TopMetal2 crossings passes: 0.13% worst rail (route-q2-e), 0.125% (route-q2-h), limit 2%
+     - sign-off ``ir`` fed at the 541 TopMetal2 crossings passes: 0.13% worst rail (route-q2-e), 0.125% (route-q2-h), 0.126% (route-q2-i), limit 2%
    * - DR9
      - SRAM read budget from optimistic figures
      - minor
      - capture flop at the macro pins; SRAM clocks may be advanced
-     - SRAM read slack per macro by ``make timing-figures``: +0.132 ns (``u_coef0``) to +1.931 ns at the slow corner with the capture flops up to 1,661 um away (route-q2-e); with the capture registers moved under their pins (within 24 um), +1.283 ns (``u_coef0``) to +2.189 ns on the placement estimate (route-q2-f), and +1.017 ns (``u_coef1``) to +2.070 ns routed and extracted (route-q2-h, *Record: Closure of Stepping A (route-q2-f to route-q2-h)*)
+     - SRAM read slack per macro by ``make timing-figures``: +0.132 ns (``u_coef0``) to +1.931 ns at the slow corner with the capture flops up to 1,661 um away (route-q2-e); with the capture registers moved under their pins (within 24 um), +1.283 ns (``u_coef0``) to +2.189 ns on the placement estimate (route-q2-f), +1.017 ns (``u_coef1``) to +2.070 ns routed and extracted (route-q2-h, *Record: Closure of Stepping A (route-q2-f to route-q2-h)*), and +1.016 ns (``u_coef1``) to +2.047 ns (route-q2-i, *Record: Release 1.0*)
 
 The second review's findings are listed with their cover.
 

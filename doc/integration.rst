@@ -161,9 +161,10 @@ derates, early and late       5%          5%
 
 Stepping A's views come from its final database. Stepping B's come from the
 database of its ECO, which starts from stepping A's final database, adds
-delay cells where hold at 60 ps uncertainty is short, moves no cell of
-stepping A, and routes again the nets that it touched and every clock net
-(their cells, places and sinks stay as in stepping A).
+delay cells where hold at 60 ps uncertainty is short and buffers where a
+transition exceeds 0.8 ns, moves no cell of stepping A, and routes again
+the nets that it touched and every clock net (their cells, places and
+sinks stay as in stepping A).
 
 * The GDS is streamed by KLayout from the final DEF with the kit's cell and
   SRAM layouts.
@@ -191,15 +192,15 @@ load on the outputs and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences on runs route-q2-h (A) and b-q2-h (B) are given
-below; all 227 checks of each model agree within 20 ps. Stepping A's slow
-comparison was overwritten by the check's own failure test, which
-compares the fast model at the slow corner, so only its pass is kept.
+largest differences on runs route-q2-i (A) and b-q2-i (B) are given
+below; all 227 checks of each model agree within 20 ps. The check's own
+failure test, which compares the fast model at the slow corner, writes its
+reports to a folder of its own.
 
 ==========  ==========  ==========  ==========
 Stepping    slow        typical     fast
 ==========  ==========  ==========  ==========
-A           <= 20 ps    5 ps        3 ps
+A           9 ps        5 ps        3 ps
 B           9 ps        5 ps        3 ps
 ==========  ==========  ==========  ==========
 
@@ -207,8 +208,9 @@ B           9 ps        5 ps        3 ps
 ----------------
 
 The following points must be kept in mind when the models are used. The
-figures in this section were read on runs route-q2-e and b-q2-e and have
-not been read again on route-q2-h and b-q2-h.
+clock tree delays below were read from the models of runs route-q2-i and
+b-q2-i; the other figures were read on runs route-q2-e and b-q2-e and have
+not been read again since.
 
 * The register clock is made inside the block, so the model relates the
   AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle
@@ -232,8 +234,8 @@ B           1.11 ns     0.68 ns     0.45 ns
 
 * Input hold includes the block's clock insertion delay, which the chip's
   clock tree must cover. The models give it as the clock tree delay of
-  ``clk``, which is 0.97 ns at the shortest and 1.45 ns at the longest at
-  the fast corner in both steppings.
+  ``clk``, which is 1.071 ns at the shortest and 1.281 ns at the longest
+  at the fast corner in both steppings.
 * The models carry no derates or uncertainty.
 
 8.4 What the Chip Must Provide

@@ -394,7 +394,11 @@ each), which the balancing of step 4 can lengthen but not shorten.
 On route-q2-h's routed database this step added 2 delay cells and removed
 5 chain buffers, and after the session's route and extraction the sinks
 arrived between 2.381 and 2.636 ns: 0.254 ns of skew (trial balance-t1,
-*rmsc Runs*, *Record: Release 1.0*).
+*rmsc Runs*, *Record: Release 1.0*). On the final database of run
+route-q2-i the sinks of ``clk`` arrive between 2.382 and 2.636 ns at the
+slow corner (0.253 ns of skew by the project's clock report and by
+sign-off's figure), 1.539 to 1.711 ns at the typical corner (0.172 ns) and
+1.056 to 1.213 ns at the fast corner (0.157 ns).
 
 A trunk of its own on the upper layers, with the clock gates moved to
 taps at their registers' centroids, would bring the insertion delay to

@@ -371,15 +371,15 @@ own checks ran at commit 941b1d5, which removes the pending rows and
 changes no input of the flow; they are the targets of ``make signoff``,
 started as parallel ``make`` calls and one ``signoff run --record``.
 
-======================  ==========  ==========  ========  ===============
-ECO session             Hold before Hold after  Cells     Detailed route
-======================  ==========  ==========  ========  ===============
-1  func, slow           -0.286      +0.056      150       746 s
-2  func, fast           -0.085      +0.050      169       909 s
-3  shift, slow          +0.237      +0.237      0         none
-4  shift, fast          +0.049      +0.051      1         829 s
-5  func, slow           +0.170      +0.170      18        1,613 s
-======================  ==========  ==========  ========  ===============
+======================  ===========  ==========  ========  ===============
+ECO session             Hold before  Hold after  Cells     Detailed route
+======================  ===========  ==========  ========  ===============
+1  func, slow           -0.286       +0.056      150       746 s
+2  func, fast           -0.085       +0.050      169       909 s
+3  shift, slow          +0.237       +0.237      0         none
+4  shift, fast          +0.049       +0.051      1         829 s
+5  func, slow           +0.170       +0.170      18        1,613 s
+======================  ===========  ==========  ========  ===============
 
 Setup at the slow corner went from -0.163 ns before the first session to
 +0.153 ns on its estimate, and the last session started at +0.024 ns and

@@ -58,6 +58,8 @@ route-q2-h    2          GDS       +0.080    0.000     0          clean    41,59
 b-q2-h        2          GDS (B)   +0.081    0.000     0          clean    41,591    53.09%
 balance-t1    2          ECO (1)   +0.017    0.000     0          0 (dr)   41,591    53.09%
 b-fix-t1      2          ECO (B)   not read  not read  0          0 (dr)   41,591    53.09%
+route-q2-i    2          GDS       +0.089    0.000     0          clean    41,591    53.09%
+b-q2-i        2          GDS (B)   +0.088    0.000     0          clean    41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -85,7 +87,9 @@ failed on one moved cell. balance-t1 is the first ECO session with the
 clock balancing on the routed tree, on route-q2-h's routed database
 (figures of its extraction by ``make timing-figures`` at the slow corner),
 and b-fix-t1 is stepping B's slow shift-mode session with moved cells put
-back, on b-q2-h's input to that session (*Record: Release 1.0*).
+back, on b-q2-h's input to that session; route-q2-i is the whole flow with
+both, built in one build folder from empty, and b-q2-i its stepping B ECO,
+each with its whole sign-off and release runs (*Record: Release 1.0*).
 "dr" marks the router's own count.
 
 2. Records

@@ -13,81 +13,82 @@ A's routed database for 60 ps of hold uncertainty and 0.8 ns transitions.
 
 ![Routed block](runs/routed_layout.png)
 
-The picture shows the routed block of run route-q2-h: the SRAM stacks on
+The picture shows the routed block of run route-q2-i: the SRAM stacks on
 the west and east sides, each macro's pins facing south into its own
 channel with its capture registers under the pins, and the logic in the
 centre column.
 
 ## Status
 
-Stepping A is signed off by `signoff run`: run route-q2-h gave **SIGNOFF
+Stepping A is signed off by `signoff run`: run route-q2-i gave **SIGNOFF
 PASS** for `signoff/rmsc.toml`, with 29 checks passed and none open, and
-the project's own checks passed (timing figures, floorplan and scan check,
-four-state check, scan flush, each with its failure on a bad input). Its
-figures are recorded in `runs/signoff.csv`. Two things keep the closure
-work open:
+`signoff run --release` passed on it (30 checks, its figures compared with the record). The project's own checks passed (timing
+figures, floorplan and scan check, four-state check, scan flush, each with
+its failure on a bad input), and the clock skew at the slow corner is
+0.253 ns, inside the target of 0.30 ns.
 
-- The clock skew target of 0.30 ns at the slow corner is missed: 0.420 ns
-  by sign-off's figure and 0.519 ns by the project's clock report. The
-  SRAM clock pins of `u_raw0` and `u_raw1` arrive latest, driven over a
-  long wire by the last buffer of a delay chain that the tree builder put
-  in their branch. The clocks check passes.
-- Run route-q2-h took route-q2-g's routed database (made from an empty
-  build folder) through the corrected ECO stage and sign-off; one
-  `make signoff` from an empty build folder at a single commit has not
-  been run.
+Stepping B is signed off too: run b-q2-i, its ECO on route-q2-i's final
+database, gave **SIGNOFF PASS** for `signoff/rmsc_b.toml`, with 30 checks
+passed (frozen and the ECO's size goals among them), and `signoff run
+--release` passed on it (31 checks, its figures compared with the record). A stepping A cell that the transition
+repair resizes beyond its free space is now put back and its net buffered
+(run b-q2-h had failed frozen placement on one such cell).
 
-Stepping B is **not signed off**. Its ECO on route-q2-h's database (run
-b-q2-h) passed 29 checks and failed one: frozen placement. One stepping
-A cell, `u_qstat/fanout23541`, was resized for the 0.8 ns transition
-limit and legalisation moved it by 0.48 um. The fix (put such a cell back
-and buffer its net) is not yet made; the miss stands in `signoff/pending`.
-Every other B figure is met: 52 cells added and 1 resized (0.102% of
-stepping A's cells), hold buffers 840 um2 (0.088% of cell area), hold
-with 60 ps in both modes at every corner.
+Both steppings come from one build folder that started empty. `make final`
+ran in it three times as the flow's commits landed: synthesis to global
+placement at commit 6fed8d7, scan stitching to routing at e492081, and the
+ECO stage, fill and GDS at 77e5c73; each time make reused the stages whose
+input hashes were unchanged, and every stage's inputs are those of the
+release commit (the stamps in `build/rmsc/stamps` hold them). The
+recorded sign-off runs, stepping B's stages and the project's own checks
+are the targets of `make signoff`, started as parallel `make` calls and
+`signoff run` commands at commit 0e1f118, which changes no input of the
+flow. A single `make signoff` from an empty folder has not been run at
+the release commit.
 
-Release 1.0 is not made. `signoff run --release` of `signoff/rmsc.toml`
-passed on route-q2-h (30 checks, its figures compared with the record),
-but stepping B's release run waits on the fix above.
+Figures and runs: stepping A from run route-q2-i, stepping B from run
+b-q2-i (its ECO on route-q2-i's final database). Figures marked (own) are
+the project's `make timing-figures`; the others are sign-off's, recorded
+in `runs/signoff.csv`.
 
-The table gives the targets against the measured figures, with the run
-and the commit of each. Stepping A's figures come from run route-q2-h:
-RTL of commit 8fcbfa0, flow up to routing of commit 53c8e2c (run
-route-q2-g, from an empty build folder), the ECO stage, fill and GDS of
-commit 22c9d3e, and the recorded sign-off run at commit 941b1d5.
-Stepping B's figures come from run b-q2-h: its ECO stage and sign-off at
-commit 941b1d5 on route-q2-h's final database.
-
-| Target | Requirement | Stepping A | Stepping B |
+| Target | Requirement | Stepping A (route-q2-i) | Stepping B (b-q2-i) |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.080 ns (route-q2-h) | +0.081 ns (b-q2-h) |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B) | func +0.170 / +0.098 / +0.038 ns, shift +0.228 / +0.124 / +0.043 ns at slow / typical / fast (route-q2-h) | func +0.177 / +0.104 / +0.042 ns, shift +0.226 / +0.122 / +0.050 ns (b-q2-h) |
-| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (route-q2-h bench) | same RTL and netlist |
-| Latency | at most 30 clocks | 27 clocks for every pair (route-q2-h bench) | same |
-| Max transition | 1.2 ns (A), 0.8 ns (B) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (route-q2-h) | electrical passes at 0.8 ns (b-q2-h) |
-| Clock-pin slew at typical | 150 ps (clocks check) | clocks passes, 16 of 16 (route-q2-h) | clocks passes, 16 of 16 (b-q2-h) |
-| Clock skew, slow corner | 0.30 ns (project's target) | **missed**: 0.420 ns by sign-off's figure, 0.519 ns by the own clock report, both with the u_raw0 and u_raw1 SRAM clock pins latest (route-q2-h) | as A |
-| Outline | 3:2, 53% starting utilization | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.53% routed (route-q2-h) | frozen |
-| Global-route overflow | none | 0 at placement in every channel (route-q2-g) | frozen |
-| DRC, LVS, antennas | clean, no waiver | clean (route-q2-h) | clean (b-q2-h) |
-| Static IR drop per rail | 2% of the block's 3% | 0.125% (route-q2-h) | 0.125% (b-q2-h) |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; 105 of 21,443 points rest on random runs (route-q2-h) | rtl passes, 7 of 7; equiv with A passes (b-q2-h) |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 52 added, 1 resized: 0.102%; 840 um2, 0.088% of cell area (b-q2-h); frozen placement fails on the resized cell |
-| Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised (route-q2-h) | - |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 (route-q2-h) | - |
-| Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (route-q2-h) | - |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.0886 ns | +0.0879 ns |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B) | func +0.170 / +0.109 / +0.030 ns, shift +0.238 / +0.127 / +0.048 ns at slow / typical / fast | func +0.206 / +0.118 / +0.046 ns, shift +0.216 / +0.124 / +0.046 ns |
+| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | same RTL and netlist |
+| Latency | at most 30 clocks | 27 clocks for every pair (bench) | same |
+| Max transition | 1.2 ns (A), 0.8 ns (B) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (own) | electrical passes at 0.8 ns |
+| Clock-pin slew at typical | 150 ps (clocks check) | clocks passes, 16 of 16 | clocks passes, 16 of 16 |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen |
+| Outline | 3:2, 53% starting utilization | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen |
+| Global-route overflow | none | 0 at placement in every channel | frozen |
+| DRC, LVS, antennas | clean, no waiver | clean | clean |
+| Static IR drop per rail | 2% of the block's 3% | 0.126% | 0.126% |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; 105 of 21,443 points rest on random runs | rtl passes, 7 of 7; equiv with A passes |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 43 added, 0 resized, 0 moved: 0.083%; hold buffers 693.10 um2, 0.073% of cell area (own) |
+| Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | - |
+| Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - |
+| SRAM read slack, slow corner | positive | +1.016 (`u_coef1`) to +2.047 ns (own) | - |
 
 ## Release
 
-Release 1.0 needs SIGNOFF PASS of `signoff/rmsc.toml` and
-`signoff/rmsc_b.toml` from one clean build, and `signoff run --release` on
-both. Stepping A's part is reached (route-q2-h); stepping B's is not
-(see Status). `make views` builds, for each stepping, the GDS,
-the LEF abstract, Liberty models at the slow, typical and fast corners,
-the netlist, SPEF at each corner and the SDC of each mode (*rmsc
-Integration Notes*, section 8). They were built for route-q2-h (A) and
-b-q2-h (B) and checked against the full design within 20 ps
-(`make check-views`: 227 of 227 port checks of each model).
+Release 1.0 is stepping A from run route-q2-i and stepping B from run
+b-q2-i: SIGNOFF PASS of `signoff/rmsc.toml` and `signoff/rmsc_b.toml`,
+both recorded in `runs/signoff.csv`, and `signoff run --release` passed on
+both. The flow's inputs are those of commit 0e1f118; the commits after it
+change records, documents and the file names of two failure tests'
+reports (hold-area and view checks), which were run again on the release's
+databases.
+
+`make views` builds, for each stepping, the GDS, the LEF abstract,
+Liberty models of the functional mode at the slow, typical and fast
+corners (each written in a session with that corner alone), the netlist,
+SPEF at each corner and the SDC of each mode (*rmsc Integration Notes*,
+section 8). They were built for route-q2-i (A) and b-q2-i (B) and
+checked against the full design: 227 of 227 port checks of each model
+within 20 ps, the largest differences 9, 5 and 3 ps at the slow, typical
+and fast corners (`make check-views`).
 
 ## Documents
 
@@ -133,7 +134,7 @@ Other targets:
 | `make place` | placed database `build/rmsc/placed.odb` with its reports |
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | clock tree, hold repair by mode and corner, routing, the ECO stage on extracted parasitics, fill and GDS in `build/rmsc/final/` |
-| `make signoff` | both steppings to GDS, the recorded `signoff run` of `signoff/rmsc.toml` and `signoff/rmsc_b.toml`, and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks); stepping B's sign-off fails today on frozen placement (see Status) |
+| `make signoff` | both steppings to GDS, the recorded `signoff run` of `signoff/rmsc.toml` and `signoff/rmsc_b.toml`, and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
 | `make eco-b`, `make gds-b`, `make signoff-b` | stepping B's ECO on stepping A's final database, its GDS in `build/rmsc_b/final/`, and its sign-off |
 | `make hold-area-b` | area of the hold buffers that stepping B adds, against 8% of the standard-cell area |
 | `make views` | hand-off views of both steppings in `build/rmsc/views/` and `build/rmsc_b/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
@@ -144,13 +145,9 @@ Other targets:
 | `python3 tests/gen_cases.py` | test frames and expected outputs in `tests/cases/` |
 | `python3 model/accuracy.py` | model accuracy against a real-valued filter |
 
-Counted stage by stage over runs route-q2-g and route-q2-h, next to other
-runs, the flow from synthesis to routing took about 75 minutes on 8
-threads, the ECO stage about 75 minutes and fill with GDS about 4
-minutes; the recorded `signoff run` took about 65 minutes, 45 of them in
-DRC.
-Over the earlier runs route-q2-d and route-q2-e, the flow from
-synthesis to routing took about 60 minutes on 8 threads, the ECO stage 29
-minutes and fill with GDS 4 minutes; the whole `signoff run` took
-39 minutes on 12 cores. `build/` is created
+In run route-q2-i, on 8 threads, the flow from synthesis to routing took
+about 75 minutes, the ECO stage about 79 minutes and fill with GDS about 2
+minutes; stepping B's ECO, fill and GDS took 34 minutes, and each recorded
+`signoff run` about 60 minutes, most of it in DRC, with both running side
+by side. `build/` is created
 on first use; it may be a link to a cache folder.
