@@ -22,16 +22,16 @@ centre column.
 
 Stepping A is signed off by `signoff run`: run route-q2-i gave **SIGNOFF
 PASS** for `signoff/rmsc.toml`, with 29 checks passed and none open, and
-`signoff run --release` passed on it (30 checks, its figures compared with the record). The project's own checks passed (timing
-figures, floorplan and scan check, four-state check, scan flush, each with
+`signoff run --release` passed on it (30 checks, its figures compared
+with the record). The project's own checks passed (timing figures, floorplan and scan check, four-state check, scan flush, each with
 its failure on a bad input), and the clock skew at the slow corner is
 0.253 ns, inside the target of 0.30 ns.
 
 Stepping B is signed off too: run b-q2-i, its ECO on route-q2-i's final
 database, gave **SIGNOFF PASS** for `signoff/rmsc_b.toml`, with 30 checks
 passed (frozen and the ECO's size goals among them), and `signoff run
---release` passed on it (31 checks, its figures compared with the record). A stepping A cell that the transition
-repair resizes beyond its free space is now put back and its net buffered
+--release` passed on it (31 checks, its figures compared with the
+record). A stepping A cell that the transition repair resizes beyond its free space is now put back and its net buffered
 (run b-q2-h had failed frozen placement on one such cell).
 
 Both steppings come from one build folder that started empty. `make final`
@@ -43,8 +43,27 @@ release commit (the stamps in `build/rmsc/stamps` hold them). The
 recorded sign-off runs, stepping B's stages and the project's own checks
 are the targets of `make signoff`, started as parallel `make` calls and
 `signoff run` commands at commit 0e1f118, which changes no input of the
-flow. A single `make signoff` from an empty folder has not been run at
-the release commit.
+flow. At commit a3bc8e1, which adds these records, `make` found every
+stage of both steppings up to date in that folder (no stage's input hash
+changed) and ran the hold-area and view checks' failure tests again. A
+single `make signoff` from an empty folder at one commit has not been run.
+
+Open points and known weaknesses, none of which fails a check:
+
+- Every ECO session that routes also routes all 1,648 clock nets again,
+  even for two changed cells (about 14 minutes each), because a detailed
+  route on a database read from disk writes the clock nets it did not
+  route with pieces missing; the router's fault behind this is not
+  explained (*rmsc Specification*, section 12.3).
+- In stepping B's fast functional session five stepping A cells (two of
+  `u_raw4`, three decap cells) had changed place or orientation by the end
+  of the repair although the legaliser reports moving only new cells; the
+  session put them back, and what changed them was not found.
+- The integration notes' figures on the AXI4-Lite handshake outputs'
+  shortest clock-to-output were read on run route-q2-e and not again.
+- The decap amount rests on an assumed droop, read buffers remain on the
+  SRAM outputs, the trunk's double-width rule applies on Metal2 to Metal5,
+  and the upper-layer clock trunk of the specification is not built.
 
 Figures and runs: stepping A from run route-q2-i, stepping B from run
 b-q2-i (its ECO on route-q2-i's final database). Figures marked (own) are
