@@ -69,6 +69,29 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Cells of stepping A are locked through each repair as well as through
+# legalisation, because the incremental global route runs the detailed
+# placer on every unlocked cell when it updates the parasitics of a new
+# buffer.
+proc lock_cells {block cells_before} {
+  set placement_status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set placement_status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $placement_status
+}
+
+proc unlock_cells {block placement_status} {
+  dict for {name status} $placement_status {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+
+set placement_status [lock_cells $block $cells_before]
 global_route -start_incremental
 
 # Transitions at the slow corner. Scan enable and test mode are constant in
@@ -83,22 +106,14 @@ if {$corner eq "slow"} {
 
 # Setup is not repaired: a hold buffer is only placed where setup keeps its slack
 repair_timing -hold -hold_margin $::env(ECO_B_HOLD_MARGIN)
+unlock_cells $block $placement_status
 
 # Cells of stepping A keep their size and place during legalisation: only
 # new and resized cells move
 proc legalise_changed_cells {block cells_before} {
-  set placement_status [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      dict set placement_status $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  set placement_status [lock_cells $block $cells_before]
   detailed_placement
-  dict for {name status} $placement_status {
-    [$block findInst $name] setPlacementStatus $status
-  }
+  unlock_cells $block $placement_status
 }
 
 # A cell of stepping A that was resized beyond its free space has moved in
@@ -132,9 +147,11 @@ if {[llength $restored_cells] > 0} {
   # The transitions that their resizing repaired are repaired again, now
   # by buffers on their nets
   if {$corner eq "slow"} {
+    set placement_status [lock_cells $block $cells_before]
     unset_case_analysis $static_ports
     repair_design -slew_margin $::env(ECO_B_LIMIT_MARGIN) -cap_margin $::env(ECO_B_LIMIT_MARGIN)
     set_case_analysis $static_value $static_ports
+    unlock_cells $block $placement_status
   }
   legalise_changed_cells $block $cells_before
 }
