@@ -26,7 +26,7 @@ KLAYOUT       := klayout
 export
 
 .PHONY: pictures power-sources all synth floorplan macros scan grid pins global stitch place ci-flow check-floorplan \
-        test-check-floorplan early clean FORCE cts route eco finish gds final signoff
+        test-check-floorplan early clean FORCE cts route eco finish gds final signoff signoff-a
 
 all: place
 
@@ -265,6 +265,8 @@ $(BUILD_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash
 	$(call run,flow/finish.tcl,final)
 
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+
 # The technology file lists the LEFs relative to the DEF's folder, where
 # KLayout looks for them: found nowhere, the vias are lost with a warning
 $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.hash
@@ -284,26 +286,45 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.hash
 
 VIEWS_DIR       := $(BUILD_DIR)/views
 VIEWS_SOURCE    := $(FINAL_DIR)
-VIEWS_VARIABLES := $(CORNER_VARIABLES) TYP_CELL_LIB TYP_MACRO_LIBS
-VIEWS_INPUTS     = flow/views.tcl $(COMMON_TCL) $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_SOURCE)/$(TOP).spef
+VIEWS_VARIABLES := $(CORNER_VARIABLES) TYP_CELL_LIB TYP_MACRO_LIBS CORNER_SCALE_slow CORNER_SCALE_fast
+VIEWS_INPUTS     = flow/views.tcl scripts/scale_spef.py $(COMMON_TCL) $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_SOURCE)/$(TOP).spef
 VIEWS_COPIES    := $(foreach view,gds v spef,$(VIEWS_DIR)/$(TOP).$(view))
+VIEWS_WRITTEN   := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+                   $(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+CORNER_SPEFS    := $(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_COPIES)
-
-# The finish stage writes both with the database
-$(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_WRITTEN) $(VIEWS_COPIES) $(CORNER_SPEFS)
 
 $(STAMP_DIR)/views.hash: $(VIEWS_SOURCE)/$(TOP).odb $(VIEWS_SOURCE)/$(TOP).spef FORCE
 	$(call stamp,views,$(VIEWS_INPUTS),$(VIEWS_VARIABLES))
 
+# corner_spefs(source, folder): the extraction at the slow and fast
+# corners' capacitance, as sign-off takes it, beside the nominal one,
+# which serves the typical corner
+define corner_spefs
+	@mkdir -p $(2)
+	python3 scripts/scale_spef.py $(1)/$(TOP).spef $(2)/$(TOP)_slow.spef $(CORNER_SCALE_slow)
+	python3 scripts/scale_spef.py $(1)/$(TOP).spef $(2)/$(TOP)_fast.spef $(CORNER_SCALE_fast)
+endef
+
 # Timing models of the functional mode at each corner, constraints of
-# each mode and the abstract
+# each mode and the abstract, each on its corner's parasitics
 $(VIEWS_DIR)/$(TOP).lef: $(STAMP_DIR)/views.hash
-	$(call run,flow/views.tcl,views_func,VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_OUTPUTS="constraints abstract")
-	$(call run,flow/views.tcl,views_slow,VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_OUTPUTS=model)
-	$(call run,flow/views.tcl,views_typ,VIEWS_CORNER=typ VIEWS_MODE=func VIEWS_OUTPUTS=model)
-	$(call run,flow/views.tcl,views_fast,VIEWS_CORNER=fast VIEWS_MODE=func VIEWS_OUTPUTS=model)
-	$(call run,flow/views.tcl,views_shift,VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_OUTPUTS=constraints)
+	$(call corner_spefs,$(VIEWS_SOURCE),$(VIEWS_DIR))
+	$(call run,flow/views.tcl,views_func,VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_OUTPUTS="constraints abstract" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef)
+	$(call run,flow/views.tcl,views_slow,VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_OUTPUTS=model \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef)
+	$(call run,flow/views.tcl,views_typ,VIEWS_CORNER=typ VIEWS_MODE=func VIEWS_OUTPUTS=model \
+	  VIEWS_SPEF=$(VIEWS_SOURCE)/$(TOP).spef)
+	$(call run,flow/views.tcl,views_fast,VIEWS_CORNER=fast VIEWS_MODE=func VIEWS_OUTPUTS=model \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_fast.spef)
+	$(call run,flow/views.tcl,views_shift,VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_OUTPUTS=constraints \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef)
+
+# The same recipe writes the models, the constraints and the corners'
+# parasitics
+$(VIEWS_WRITTEN) $(CORNER_SPEFS): $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_COPIES): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
 	@mkdir -p $(VIEWS_DIR)
@@ -315,22 +336,24 @@ $(VIEWS_COPIES): $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
 
 # Continuous integration: the flow through global placement and scan
 # stitching, then the floorplan and scan targets on its database
-ci-flow: $(BUILD_DIR)/stitched.odb
-	$(MAKE) check-floorplan
+ci-flow: $(BUILD_DIR)/stitched.odb check-floorplan
 
-CHECK_ODB ?= $(BUILD_DIR)/stitched.odb
+CHECK_ODB          ?= $(BUILD_DIR)/stitched.odb
+CHECK_FLOORPLAN_TCL := scripts/check_floorplan.tcl scripts/utilization.tcl
 
-check-floorplan:
+check-floorplan: $(CHECK_ODB) $(CHECK_FLOORPLAN_TCL)
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must reject a database with one macro turned over, and say why
-test-check-floorplan: $(BUILD_DIR)/stitched.odb
-	! $(MAKE) check-floorplan ROTATE_MACRO=u_coef1
-	grep "u_coef1/u_macro is R180" $(LOG_DIR)/check_floorplan.log
+# The check must reject a database with one macro turned over, and say
+# why. Its log has a name of its own, so that it can run beside the check.
+test-check-floorplan: $(CHECK_ODB) $(CHECK_FLOORPLAN_TCL)
+	@mkdir -p $(LOG_DIR)
+	! ROTATE_MACRO=u_coef1 $(OPENROAD) -log $(LOG_DIR)/check_floorplan_test.log scripts/check_floorplan.tcl
+	grep "u_coef1/u_macro is R180" $(LOG_DIR)/check_floorplan_test.log
 
 # Pictures of the routed block for the run records
-pictures: $(FINAL_DIR)/$(TOP).odb
+pictures: $(FINAL_DIR)/$(TOP).odb scripts/pictures.tcl
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURES_ODB=$< PICTURES_DIR=$(REPORT_DIR) \
 	  $(OPENROAD) -log $(LOG_DIR)/pictures.log scripts/pictures.tcl
@@ -339,7 +362,8 @@ pictures: $(FINAL_DIR)/$(TOP).odb
 POWER_SOURCES    := signoff/rmsc.power.toml
 CHIP_STRAP_PITCH := 180
 
-power-sources: $(BUILD_DIR)/grid.odb
+power-sources: $(BUILD_DIR)/grid.odb scripts/power_sources.tcl
+	@mkdir -p $(LOG_DIR)
 	POWER_ODB=$< POWER_SOURCES=$(POWER_SOURCES) $(OPENROAD) -log $(LOG_DIR)/power_sources.log scripts/power_sources.tcl
 
 # Timing figures of a routed database, one session for each mode and
@@ -364,12 +388,14 @@ CORNER_SCALE_slow := 1.12
 CORNER_SCALE_typ  := 1.0
 CORNER_SCALE_fast := 0.88
 
-$(FIGURES_DIR)/parasitics_%.spef: $(FIGURES_SPEF)
+$(FIGURES_DIR)/parasitics_%.spef: $(FIGURES_SPEF) scripts/scale_spef.py
 	@mkdir -p $(FIGURES_DIR)
 	python3 scripts/scale_spef.py $< $@ $(CORNER_SCALE_$*)
 
+FIGURES_TCL := scripts/timing_figures.tcl scripts/clock_report.tcl $(COMMON_TCL)
+
 .SECONDEXPANSION:
-$(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_DIR)/parasitics_$$(word 2,$$(subst _, ,$$*)).spef FORCE
+$(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_DIR)/parasitics_$$(word 2,$$(subst _, ,$$*)).spef $(FIGURES_TCL) FORCE
 	@mkdir -p $(FIGURES_DIR) $(LOG_DIR)
 	rm -f $(FIGURES_DIR)/$*.summary
 	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -377,20 +403,27 @@ $(FIGURES_DIR)/%.rpt: $(FIGURES_ODB) $(FIGURES_DIR)/parasitics_$$(word 2,$$(subs
 	  FIGURES_REPORT=$@ FIGURES_SUMMARY=$(FIGURES_DIR)/$*.summary \
 	  $(OPENROAD) -log $(LOG_DIR)/timing_figures_$*.log scripts/timing_figures.tcl
 
+# Every stepping's sign-off and the project's own checks. Stepping B adds
+# its checks in flow/stepping_b.mk.
+signoff: signoff-a signoff-b signoff-c
+
 # Stepping A's sign-off, recorded in runs/signoff.csv, and the project's own
 # checks: timing figures by mode and corner (with the clock report and the
 # stepping B counts), the floorplan and scan check, the four-state check and
-# the scan flush. Stepping B adds its own in flow/stepping_b.mk.
-signoff: final timing-figures check-floorplan xcheck test-xcheck scan-flush test-scan-flush
-	$(SIGNOFF) run signoff/$(TOP).toml --record
+# the scan flush
+signoff-a: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds timing-figures check-floorplan \
+           xcheck test-xcheck scan-flush test-scan-flush
+	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(THREADS)
 
 early: $(BUILD_DIR)/placed.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD_DIR)/placed.odb --out build/signoff-early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD_DIR)/placed.odb -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth* $(BUILD_DIR)/*.odb $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(FINAL_DIR)
 
 include flow/ci.mk
 
-# Stepping B
+# Steppings B and C, workload power
 include flow/stepping_b.mk
+include flow/stepping_c.mk
+include flow/power.mk

@@ -119,8 +119,8 @@ Each stepping's folder holds the views below.
 ==================  ======================  =======  ==============================================  =========================================
 File                Corner                  Mode     Holds                                           Leaves out
 ==================  ======================  =======  ==============================================  =========================================
-``rmsc.gds``        (none)                  (none)   the whole layout: cells, SRAMs, routing, fill   the chip's TopMetal2, seal ring
-                                                     and the supply grid up to TopMetal1
+``rmsc.gds``        (none)                  (none)   the whole layout: cells, SRAMs, routing, fill   the chip's TopMetal2, seal ring, metal
+                                                     and the supply grid up to TopMetal1             density fill
 ``rmsc.lef``        (none)                  (none)   outline 2,596.80 x 1,731.24 um, signal pins     the block's wiring, antenna figures of
                                                      on Metal2 at the south and north edges as       the pins
                                                      placed, VDD and VSS as TopMetal1 straps,
@@ -176,10 +176,11 @@ sinks stay as in stepping A).
   sign-off does.
 * The constraints are written by the timer after it has read each mode's
   constraints on the final database, with each port delay's reference
-  register resolved.
+  register resolved on the slow corner's parasitics, as in sign-off.
 * Each timing model is written by OpenROAD in a session that loads one
   corner alone, with the functional mode's constraints read without
-  their driving cells, propagated clocks and the extracted parasitics.
+  their driving cells, propagated clocks and that corner's parasitics
+  (``rmsc_slow.spef``, ``rmsc.spef`` or ``rmsc_fast.spef``).
   With several corners loaded, the fast model would take the slow
   corner's clock-to-output. The register clock and the forwarded clock
   are removed before the model is written, so that every arc is related
@@ -188,14 +189,15 @@ sinks stay as in stepping A).
 ``make check-views`` compares each model with the full design at its
 corner. Both are timed with a zero delay from ``clk`` on every input and
 output that has a budget (``pix_*``, ``out_*`` and ``s_axil_*``), a 50 fF
-load on the outputs and no derates or uncertainty. The setup and hold of
+load on the outputs, the final extraction scaled to the corner as
+sign-off takes it, and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences on runs route-q2-i (A) and b-q2-i (B) are given
-below; all 227 checks of each model agree within 20 ps. The check's own
-failure test, which compares the fast model at the slow corner, writes its
-reports to a folder of its own.
+largest differences, from the views re-written on the release databases
+of route-q2-i and b-q2-i, are given below. All 227 checks of each model
+agree within 20 ps. The check's own failure test, which compares the
+fast model at the slow corner, writes its reports to a folder of its own.
 
 ==========  ==========  ==========  ==========
 Stepping    slow        typical     fast
@@ -208,9 +210,8 @@ B           9 ps        5 ps        3 ps
 ----------------
 
 The following points must be kept in mind when the models are used. The
-clock tree delays below were read from the models of runs route-q2-i and
-b-q2-i; the other figures were read on runs route-q2-e and b-q2-e and have
-not been read again since.
+figures below were read on the views re-written on the release databases
+of route-q2-i and b-q2-i.
 
 * The register clock is made inside the block, so the model relates the
   AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle
@@ -219,23 +220,26 @@ not been read again since.
 * The model's arcs from ``clk`` to ``axil_clk`` include two of the wrong
   sense (negative delays). The forwarded clock's latency is the positive
   arc of each edge.
-* Each output arc holds the longest clock-to-output. On ``out_*`` the
-  shortest is within 1 ps of it, but on the AXI4-Lite handshake outputs
-  ``s_axil_awready`` and ``s_axil_wready`` it is shorter by the amounts
-  below. Hold on these outputs must be checked from the flat netlist and
-  parasitics.
+* Each output arc holds the longest clock-to-output of each edge. On the
+  AXI4-Lite handshake outputs the design's shortest clock-to-output is
+  shorter than the model's by the amounts below, as ``make check-views``
+  shows them. The two steppings agree within 1 ps. Hold on these outputs
+  must be checked from the flat netlist and parasitics.
 
-==========  ==========  ==========  ==========
-Stepping    slow        typical     fast
-==========  ==========  ==========  ==========
-A           1.08 ns     0.67 ns     0.44 ns
-B           1.11 ns     0.68 ns     0.45 ns
-==========  ==========  ==========  ==========
+==================  ==========  ==========  ==========
+Output              slow        typical     fast
+==================  ==========  ==========  ==========
+``s_axil_awready``  0.904 ns    0.507 ns    0.313 ns
+``s_axil_wready``   0.904 ns    0.507 ns    0.313 ns
+``s_axil_arready``  0.777 ns    0.439 ns    0.267 ns
+``s_axil_bvalid``   0.627 ns    0.362 ns    0.227 ns
+``s_axil_rvalid``   0.639 ns    0.367 ns    0.228 ns
+==================  ==========  ==========  ==========
 
 * Input hold includes the block's clock insertion delay, which the chip's
   clock tree must cover. The models give it as the clock tree delay of
-  ``clk``, which is 1.071 ns at the shortest and 1.281 ns at the longest
-  at the fast corner in both steppings.
+  ``clk``, which is 1.047 ns at the shortest and 1.255 ns at the longest
+  at the fast corner (1.254 ns in stepping B).
 * The models carry no derates or uncertainty.
 
 8.4 What the Chip Must Provide
@@ -254,6 +258,9 @@ The chip must provide the following for either stepping.
   than ``sg13g2_buf_2`` and outputs loaded with at most 20 fF, and 50 fF on
   ``out_*``. ``test_mode`` must be low and ``scan_en`` low in functional
   operation.
+* Metal fill. The block's GDS holds no metal density fill, and sign-off's
+  DRC run did not check density. The chip adds the fill over the block
+  and checks density on the whole chip.
 * Keep-outs. The chip places no cell over the block and routes over it on
   TopMetal2 only. The column readout abuts the south edge, and the
   formatter's channel leaves the south pins reachable in the order of

@@ -404,6 +404,70 @@ A trunk of its own on the upper layers, with the clock gates moved to
 taps at their registers' centroids, would bring the insertion delay to
 about 1.6 ns. It is planned and not built.
 
+5.4 Clock Tree of Stepping C
+----------------------------
+
+Stepping C (section 14) keeps the clocks, gates and sinks of section 5.3
+and builds a tree for power. Its plan:
+
+1. Root and trunk. ``clk`` enters where it does in stepping A. The trunk
+   is of ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only where a wire
+   buffer or a late gate's driver needs it. Nets between tree buffers
+   take the rule ``clock_trunk`` (twice the minimum width and spacing)
+   and are routed on Metal4 and Metal5 (``C_CLOCK_LAYERS``); leaf nets
+   take the default rule on the signal layers.
+2. Clock gates. Each of the nineteen ``rmsc_cg`` gates stands at the
+   centre of the cells that its output drives, so that its branch starts
+   among its sinks. The divider's gate stays where placement put it.
+3. SRAM clock pins. The tree builder puts the nine SRAM clock pins on
+   branches of their own, which the balancing pads like any early
+   subtree.
+4. Depth. With leaves of 8 sinks, a branch of N sinks needs
+   log\ :sub:`8` N stages below its gate: one for a 48-register capture
+   branch, four for the 1,618-register statistics unit. The builder sets
+   each branch's depth so, and pads no branch with its own buffers: its
+   delay buffers (``delaybuf_*``, 65 in the trial below) are removed. The
+   branches are then padded by ``sg13g2_buf_2`` or delay cells from
+   ``CTS_DELAY_CELLS``, never by ``sg13g2_buf_16``.
+5. Leaves. Each leaf buffer is the smallest of ``sg13g2_buf_2``,
+   ``sg13g2_buf_4`` and ``sg13g2_buf_8`` whose load limit covers its
+   net's capacitance (``C_LEAF_LOADS``): 40, 80 and 160 fF, 90% of the
+   load at which the kit's typical Liberty gives 100 ps of output
+   transition. Trunk buffers keep ``sg13g2_buf_8``: sized by the same
+   rule they added 1.3 ns of insertion delay at the slow corner in a
+   trial.
+6. Late gates. A gate far from the root hangs below a string of wire
+   buffers: in the trial the red solver lane's branch arrived 0.45 ns
+   after the others. A gate whose sinks' mean arrival lies after the
+   balancing window gets an ``sg13g2_buf_16`` of its own beside it,
+   driven from the nearest earlier tree net that arrives at least that
+   driver's delay (``C_GATE_DRIVER_DELAY``, 0.30 ns with its wire) ahead
+   of where the gate must be clocked, and the wire buffers left without
+   loads are removed. Up to four rounds run against one window.
+7. Balancing. As step 5 of section 5.3: a window of 0.24 ns about the
+   sinks' mean, delay cells ahead of early subtrees, chain buffers out of
+   late ones; twice in the tree stage with step 6 before each, once after
+   setup repair, and once more in the first ECO session on the
+   extraction.
+8. Root delay. The mean arrival at the port registers (the registers
+   that take ``pix_*`` or drive ``out_*``, through buffers only) is
+   brought to stepping A's, 2.470 ns at the slow corner on its final
+   database (run route-q2-i, ``C_PORT_INSERTION``), by ``sg13g2_buf_2``
+   cells between the ``clk`` port and the root. The first ECO session
+   adds or removes them on the extraction until the mean lies within
+   half of the 0.10 ns tolerance.
+9. Clock-pin slew. The first ECO session resizes the leaves again by
+   their extracted load, and the ECO stage then reads every register and
+   SRAM clock pin's slew at the typical corner on that session's
+   extraction (``scripts/clock_slew.tcl``), which must not exceed 120 ps
+   (``C_LEAF_SLEW_LIMIT``).
+
+On the trial placement of stepping C, with the tree stage alone on the
+placement estimate, the builder's tree with its delay buffers spread the
+registers from 2.24 to 3.29 ns at the slow corner, and sized fully to the
+leaf rule from 3.37 to 4.68 ns. With the plan above the registers lay
+between 2.05 and 2.52 ns before the tree stage's last balancing.
+
 6. Memories
 ===========
 
@@ -669,49 +733,6 @@ with the kit's typical device models at 1.2 V (35.4 fF at 1.08 V). It
 equals the gate area (0.84 um2 of n-channel and 2.0 um2 of p-channel
 devices in sg13g2_decap_8) times the oxide capacitance in inversion.
 
-.. The part below is for the run record rather than the specification.
-
-Placement Before and After
---------------------------
-
-The figures below compare the placed database of run route-q2-d with the
-one built from the changes above, both at the slow corner on the
-placement estimate. The read and write slacks of route-q2-d were measured
-on its placed database with the same query as the new report.
-
-====================================  ===================  ===================
-Figure                                route-q2-d           this change
-====================================  ===================  ===================
-overflow, whole block                 73                   0
-overflow, channel of u_raw1           22                   0
-overflow, the eight other channels    0                    0
-global route at placement             207 s                20 s
-setup WNS / TNS                       -0.077 / -0.104 ns   -0.009 / -0.009 ns
-farthest capture register             1,661 um (u_coef0)   23.9 um
-====================================  ===================  ===================
-
-The per-macro slacks follow, in ns (read / write).
-
-==========  ===================  ===================
-Macro       route-q2-d           this change
-==========  ===================  ===================
-u_raw0      +1.869 / +5.656      +2.189 / +6.128
-u_raw1      +1.831 / +5.856      +2.185 / +6.314
-u_raw2      +1.512 / +5.652      +2.183 / +5.677
-u_raw3      +1.250 / +5.315      +2.178 / +5.776
-u_raw4      +2.069 / +5.226      +2.186 / +5.592
-u_raw5      +2.118 / +4.985      +2.178 / +5.376
-u_qmean     +1.831 / +1.368      +2.183 / +1.670
-u_coef0     +0.086 / +5.793      +1.283 / +5.554
-u_coef1     +1.183 / +6.421      +1.289 / +6.438
-==========  ===================  ===================
-
-The remaining worst path (-0.009 ns) is a 13 x 13 product in u_qstat
-(quad_white to product_white_white). The placement stage now removes the
-chains of single rebuffer cells that its first timing repair strings, as
-the clock-tree stage already did. Such a chain of 23 cells had cost
-2.3 ns on that path.
-
 10. Timing Budget
 =================
 
@@ -852,3 +873,94 @@ that ports, pins, pin order, outline, clock tree, placement and logic are
 unchanged, and bounds the cells added and resized to 4% of stepping A's
 cells. The project's own check bounds the area of the added hold buffers to
 8% of the standard-cell area.
+
+14. Stepping C
+==============
+
+Stepping C is a full-layer revision that recovers power, almost wholly in
+the clock tree, and drops into stepping A's place on the chip. RTL,
+testbench and cases are stepping A's. It is signed off at stepping B's
+figures from the start (60 ps of hold uncertainty, 0.8 ns of maximum
+transition) and at stepping A's otherwise, with one more target: workload
+power at the typical corner of at most 54.5 mW, 15% below stepping A's
+64.2 mW.
+
+14.1 Outline and Flow
+---------------------
+
+Stepping C starts from stepping A's stitched database, after global
+placement and scan stitching, whose inputs are the same for both
+steppings. Die, core, rows, macro places, pins and pin order, and the
+power grid are therefore stepping A's and are never derived from C's own
+cell area. Sign-off's frozen check compares C's final database with A's
+for ports, pins, pin order and outline, and the wires and vias on
+TopMetal1, which carry the chip's supply feed points.
+
+From placement on stepping C has stages of its own in ``build/rmsc_c/``
+(``flow/stepping_c.mk``): placement with transitions repaired to 0.7 ns,
+the tree of section 5.4 (``flow/cts_c.tcl``) with hold repair as in
+stepping A, routing as in stepping A, and an ECO stage of five sessions
+(``flow/eco_c.tcl``) whose first session also works on the tree and
+downsizes cells on setup slack. Its constraints are
+``constraints/rmsc_c_func.sdc`` and ``constraints/rmsc_c_shift.sdc``:
+stepping A's, with the hold uncertainty and transition limit of
+stepping B.
+
+14.2 Targets Measured by the Project
+------------------------------------
+
+The four targets below are not measured by sign-off. Each has a check
+that is seen to fail on a bad input.
+
+==================================================  ================  ======================================
+Figure                                              Target            Check
+==================================================  ================  ======================================
+mean insertion delay of ``clk`` at the port         within 0.10 ns    ``make check-clock-c``
+registers, slow corner                              of stepping A's
+skew of ``clk`` at the registers, slow corner       0.30 ns           ``make check-clock-c``
+port arcs of C's timing models against A's          30 ps             ``make compare-models-c``
+clock-pin slew at the typical corner after the      120 ps            ECO stage (``scripts/clock_slew.tcl``)
+first ECO session
+==================================================  ================  ======================================
+
+A late port register moves the chip's view of every port, and the chip's
+tree is balanced to stepping A's insertion delay. The clock-tree arcs of
+the models (``min_clock_tree_path``, ``max_clock_tree_path``) are
+reported by the comparison but not judged, since the insertion delay
+target covers them.
+
+14.3 Power Budget
+-----------------
+
+Workload power is measured by class with sign-off's workload activity at
+the typical corner (``make power-breakdown``, ``scripts/power_breakdown.tcl``).
+Clock cells are found by tracing the tree from ``clk`` through buffers,
+inverters and clock gates, since the nets behind the clock gates are not
+all marked as clock nets. On stepping A's release database (run
+route-q2-i) the split is as follows.
+
+=============================  =======  ========  =====
+Class                          Cells    Power     Share
+=============================  =======  ========  =====
+clock tree and clock gates       2,263  20.47 mW  32%
+flip-flops                       6,272  17.57 mW  27%
+SRAMs                                9  15.17 mW  24%
+logic, port and read buffers    42,668  10.73 mW  17%
+total                                   63.94 mW
+=============================  =======  ========  =====
+
+The 1,694 ``sg13g2_buf_16`` of the tree take 19.47 mW of it, about
+11.5 uW each. Liberty gives a ``sg13g2_buf_16`` 0.15 pJ of internal
+energy a cycle at the typical corner, a ``sg13g2_buf_8`` half of that and
+a ``sg13g2_buf_2`` an eighth. The tree drives 31.3 pF of wire and 51.9 pF
+of pins, of which 18.7 pF are the sinks' clock pins and 29.4 pF the
+inputs of the ``sg13g2_buf_16``. The goal of 54.5 mW needs the tree at
+10.8 mW or less with the other classes unchanged.
+
+The script leaves the SRAM read paths unannotated: the kit's typical SRAM
+models give ``A_DOUT`` a clock-to-output arc, across which the timer does
+not carry activity, so 1,974 pins of the read paths (the 576 data
+outputs, the 466 read buffers and their capture flip-flops' inputs) have
+none, and the script reads 0.26 mW (0.4%) less than sign-off's
+per-instance table on stepping A. The difference is the same on every
+stepping, so the comparison between them holds.

@@ -42,21 +42,26 @@ unit-tests:
 	grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/solver.log
 
 # Four-state simulation in Icarus: no control output unknown after reset
-SRAM_MODELS := $(SRAM_DIR)/verilog
-XCHECK_DIR  := build/xcheck
+SRAM_MODELS  := $(SRAM_DIR)/verilog
+KIT_MODELS   := $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) \
+                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+XCHECK_DIR   := build/xcheck
+XCHECK_TB    := tests/xcheck/rmsc_xcheck_tb.sv
+# The frame that the bench reads at run time
+XCHECK_CASE  := tests/cases/small_ph0.cfg tests/cases/small_ph0.in.hex
 
-$(XCHECK_DIR)/sim: $(RTL_LIST) $(shell cat $(RTL_LIST)) tests/xcheck/rmsc_xcheck_tb.sv
+$(XCHECK_DIR)/sim: $(RTL_LIST) $(shell cat $(RTL_LIST)) $(XCHECK_TB) $(KIT_MODELS)
 	@mkdir -p $(XCHECK_DIR)
-	iverilog -g2012 -DFUNCTIONAL -o $@ -s rmsc_xcheck_tb -c $(RTL_LIST) tests/xcheck/rmsc_xcheck_tb.sv \
-	    $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v > $(XCHECK_DIR)/compile.log 2>&1
+	iverilog -g2012 -DFUNCTIONAL -o $@ -s rmsc_xcheck_tb -c $(RTL_LIST) $(XCHECK_TB) $(KIT_MODELS) \
+	    > $(XCHECK_DIR)/compile.log 2>&1
 
-xcheck: $(XCHECK_DIR)/sim
+xcheck: $(XCHECK_DIR)/sim $(XCHECK_CASE)
 	vvp -n $(XCHECK_DIR)/sim | tee $(XCHECK_DIR)/run.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/run.log
 
 # The same check must fail when the block is never reset
-test-xcheck: $(XCHECK_DIR)/sim
+test-xcheck: $(XCHECK_DIR)/sim $(XCHECK_CASE)
 	vvp -n $(XCHECK_DIR)/sim +no_reset > $(XCHECK_DIR)/no_reset.log
 	! grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/no_reset.log
 	grep -q "unknown control output" $(XCHECK_DIR)/no_reset.log
@@ -64,22 +69,28 @@ test-xcheck: $(XCHECK_DIR)/sim
 # Scan flush through every chain of the stitched netlist
 SCAN_ODB  ?= $(BUILD_DIR)/stitched.odb
 SCAN_DIR  := build/scan
-SCAN_SIM   = iverilog -g2012 -DFUNCTIONAL -s rmsc_scan_tb tests/scan/rmsc_scan_tb.sv \
-	    $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+SCAN_TB   := tests/scan/rmsc_scan_tb.sv
+SCAN_SIM   = iverilog -g2012 -DFUNCTIONAL -s rmsc_scan_tb $(SCAN_TB) $(KIT_MODELS)
 
 $(SCAN_DIR)/netlist.v: $(SCAN_ODB) scripts/write_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
 	NETLIST_ODB=$(SCAN_ODB) NETLIST_FILE=$@ $(OPENROAD) -log $(SCAN_DIR)/netlist.log scripts/write_netlist.tcl
-	awk '/^chain/ {printf "%x\n", $$3}' $(REPORT_DIR)/scan_chains.rpt > $(SCAN_DIR)/lengths.hex
 
-scan-flush: $(SCAN_DIR)/netlist.v tests/scan/rmsc_scan_tb.sv
+# The stitching stage writes the chain report with its database. The bench
+# reads the chain lengths from build/scan/lengths.hex.
+$(REPORT_DIR)/scan_chains.rpt: $(BUILD_DIR)/stitched.odb
+
+$(SCAN_DIR)/lengths.hex: $(REPORT_DIR)/scan_chains.rpt
+	@mkdir -p $(SCAN_DIR)
+	awk '/^chain/ {printf "%x\n", $$3}' $< > $@
+
+scan-flush: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.hex $(SCAN_TB) $(KIT_MODELS)
 	$(SCAN_SIM) -o $(SCAN_DIR)/sim $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/compile.log 2>&1
 	vvp -n $(SCAN_DIR)/sim | tee $(SCAN_DIR)/flush.log | grep "passed,"
 	grep -q "^[0-9]* passed, 0 failed" $(SCAN_DIR)/flush.log
 
 # The flush must fail on a chain broken at one flip-flop's scan input
-test-scan-flush: $(SCAN_DIR)/netlist.v tests/scan/rmsc_scan_tb.sv
+test-scan-flush: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.hex $(SCAN_TB) $(KIT_MODELS)
 	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/broken.v
 	$(SCAN_SIM) -o $(SCAN_DIR)/broken_sim $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken_compile.log 2>&1
 	vvp -n $(SCAN_DIR)/broken_sim > $(SCAN_DIR)/broken.log

@@ -120,14 +120,14 @@ HOLD_AREA_START=$(HOLD_AREA_START) HOLD_AREA_ODB=$(HOLD_AREA_ODB) HOLD_AREA_LIMI
 	  $(OPENROAD) -log $(B_LOG_DIR)/$(2).log scripts/hold_area.tcl
 endef
 
-hold-area-b: $(B_FINAL_DIR)/$(TOP).odb
+hold-area-b: $(HOLD_AREA_START) $(HOLD_AREA_ODB) scripts/hold_area.tcl
 	@mkdir -p $(B_REPORT_DIR) $(B_LOG_DIR)
 	$(call hold_area,$(HOLD_AREA_LIMIT),hold_area)
 
 # The check must reject stepping B against a limit that its buffers
 # exceed. Its report and log have names of their own, so that the real
 # check keeps its own.
-test-hold-area-b: $(B_FINAL_DIR)/$(TOP).odb
+test-hold-area-b: $(HOLD_AREA_START) $(HOLD_AREA_ODB) scripts/hold_area.tcl
 	@mkdir -p $(B_REPORT_DIR) $(B_LOG_DIR)
 	! $(call hold_area,0.001,hold_area_test)
 	grep "over the limit of 0.001%" $(B_LOG_DIR)/hold_area_test.log
@@ -137,39 +137,37 @@ test-hold-area-b: $(B_FINAL_DIR)/$(TOP).odb
 # ---------------------------------------------------------------------------
 
 B_VIEWS_DIR     := $(B_BUILD_DIR)/views
-B_VIEWS_INPUTS   = flow/views.tcl flow/common.tcl $(SDC_B_FUNC) $(SDC_B_SHIFT) $(CONSTRAINTS) \
+B_VIEWS_INPUTS   = flow/views.tcl scripts/scale_spef.py flow/common.tcl $(SDC_B_FUNC) $(SDC_B_SHIFT) $(CONSTRAINTS) \
                    $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).spef
 B_VIEWS_COPIES  := $(foreach view,gds v spef,$(B_VIEWS_DIR)/$(TOP).$(view))
-
-# Parasitics at the slow and fast corners beside the nominal extraction,
-# which serves the typical corner
-CORNER_SPEFS    := $(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+B_VIEWS_WRITTEN := $(foreach corner,slow typ fast,$(B_VIEWS_DIR)/$(TOP)_$(corner).lib) \
+                   $(foreach mode,func shift,$(B_VIEWS_DIR)/$(TOP)_$(mode).sdc)
 B_CORNER_SPEFS  := $(foreach corner,slow fast,$(B_VIEWS_DIR)/$(TOP)_$(corner).spef)
 
-views: $(CORNER_SPEFS) views-b
-views-b: $(B_VIEWS_DIR)/$(TOP).lef $(B_VIEWS_COPIES) $(B_CORNER_SPEFS)
-
-$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP).spef
-	python3 scripts/scale_spef.py $< $@ $(CORNER_SCALE_$*)
-
-$(B_VIEWS_DIR)/$(TOP)_%.spef: $(B_VIEWS_DIR)/$(TOP).spef
-	python3 scripts/scale_spef.py $< $@ $(CORNER_SCALE_$*)
+views: views-b
+views-b: $(B_VIEWS_DIR)/$(TOP).lef $(B_VIEWS_WRITTEN) $(B_VIEWS_COPIES) $(B_CORNER_SPEFS)
 
 $(B_STAMP_DIR)/views.hash: $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).spef FORCE
 	$(call stamp,views_b,$(B_VIEWS_INPUTS),$(VIEWS_VARIABLES))
 
-# b_views(stage, corner, mode, outputs)
+# b_views(stage, corner, mode, outputs, parasitics)
 define b_views
 	$(call b_run,flow/views.tcl,$(1),VIEWS_SOURCE=$(B_FINAL_DIR) VIEWS_DIR=$(B_VIEWS_DIR) SDC_FUNC=$(SDC_B_FUNC) \
-	  SDC_SHIFT=$(SDC_B_SHIFT) VIEWS_CORNER=$(2) VIEWS_MODE=$(3) VIEWS_OUTPUTS="$(4)")
+	  SDC_SHIFT=$(SDC_B_SHIFT) VIEWS_CORNER=$(2) VIEWS_MODE=$(3) VIEWS_OUTPUTS="$(4)" VIEWS_SPEF=$(5))
 endef
 
+# Each session on its corner's parasitics
 $(B_VIEWS_DIR)/$(TOP).lef: $(B_STAMP_DIR)/views.hash
-	$(call b_views,views_func,slow,func,constraints abstract)
-	$(call b_views,views_slow,slow,func,model)
-	$(call b_views,views_typ,typ,func,model)
-	$(call b_views,views_fast,fast,func,model)
-	$(call b_views,views_shift,slow,shift,constraints)
+	$(call corner_spefs,$(B_FINAL_DIR),$(B_VIEWS_DIR))
+	$(call b_views,views_func,slow,func,constraints abstract,$(B_VIEWS_DIR)/$(TOP)_slow.spef)
+	$(call b_views,views_slow,slow,func,model,$(B_VIEWS_DIR)/$(TOP)_slow.spef)
+	$(call b_views,views_typ,typ,func,model,$(B_FINAL_DIR)/$(TOP).spef)
+	$(call b_views,views_fast,fast,func,model,$(B_VIEWS_DIR)/$(TOP)_fast.spef)
+	$(call b_views,views_shift,slow,shift,constraints,$(B_VIEWS_DIR)/$(TOP)_slow.spef)
+
+# The same recipe writes the models, the constraints and the corners'
+# parasitics
+$(B_VIEWS_WRITTEN) $(B_CORNER_SPEFS): $(B_VIEWS_DIR)/$(TOP).lef
 
 $(B_VIEWS_COPIES): $(B_VIEWS_DIR)/%: $(B_FINAL_DIR)/%
 	@mkdir -p $(B_VIEWS_DIR)
@@ -179,43 +177,52 @@ $(B_VIEWS_COPIES): $(B_VIEWS_DIR)/%: $(B_FINAL_DIR)/%
 # Timing models against the design
 # ---------------------------------------------------------------------------
 
-.PHONY: check-model
+# check_design(source, folder, constraints, corner, logs): the design's
+# port figures at one corner, in openroad. The final extraction is scaled
+# to the corner here, as sign-off does, so that a fault in the views' own
+# scaled files shows as a miss.
+define check_design
+mkdir -p $(2) $(5)
+	python3 scripts/scale_spef.py $(1)/$(TOP).spef $(2)/parasitics_$(4).spef $(CORNER_SCALE_$(4))
+	CHECK_VIEWS_SIDE=design VIEWS_SOURCE=$(1) VIEWS_SPEF=$(2)/parasitics_$(4).spef CHECK_VIEWS_DIR=$(2) \
+	  SDC_FUNC=$(3) VIEWS_CORNER=$(4) $(OPENROAD) -log $(5)/check_views_design_$(4).log scripts/check_views.tcl > /dev/null
+endef
 
-# One model against its design: the design in openroad, then the model in sta
-check-model:
-	@mkdir -p $(CHECK_LOGS)
-	CHECK_VIEWS_SIDE=design VIEWS_SOURCE=$(CHECK_SOURCE) CHECK_VIEWS_DIR=$(CHECK_DIR) SDC_FUNC=$(CHECK_SDC) \
-	  VIEWS_CORNER=$(CHECK_CORNER) $(OPENROAD) -log $(CHECK_LOGS)/check_views_design_$(CHECK_CORNER).log \
-	  scripts/check_views.tcl > /dev/null
-	CHECK_VIEWS_SIDE=model VIEWS_SOURCE=$(CHECK_SOURCE) CHECK_VIEWS_DIR=$(CHECK_DIR) VIEWS_CORNER=$(CHECK_CORNER) \
-	  CHECK_VIEWS_MODEL=$(CHECK_MODEL) sta -no_init -exit scripts/check_views.tcl \
-	  > $(CHECK_LOGS)/check_views_model_$(CHECK_CORNER).log 2>&1; \
-	  status=$$?; tail -1 $(CHECK_LOGS)/check_views_model_$(CHECK_CORNER).log; exit $$status
+# check_model(source, folder, corner, model, logs): the model against
+# those figures, in sta, with the last line of its log shown
+define check_model
+CHECK_VIEWS_SIDE=model VIEWS_SOURCE=$(1) CHECK_VIEWS_DIR=$(2) VIEWS_CORNER=$(3) CHECK_VIEWS_MODEL=$(4) \
+	  sta -no_init -exit scripts/check_views.tcl > $(5)/check_views_model_$(3).log 2>&1; \
+	  status=$$?; tail -1 $(5)/check_views_model_$(3).log; exit $$status
+endef
 
 # check_models(source, reports, constraints, views, logs): each corner's model
 define check_models
-	$(foreach corner,slow typ fast,$(MAKE) --no-print-directory check-model CHECK_SOURCE=$(1) CHECK_DIR=$(2)/views_check \
-	  CHECK_SDC=$(3) CHECK_CORNER=$(corner) CHECK_MODEL=$(4)/$(TOP)_$(corner).lib CHECK_LOGS=$(5)
+	$(foreach corner,slow typ fast,$(call check_design,$(1),$(2)/views_check,$(3),$(corner),$(5))
+	$(call check_model,$(1),$(2)/views_check,$(corner),$(4)/$(TOP)_$(corner).lib,$(5))
 	)
 endef
 
-check-views: views
+VIEWS_CHECK_INPUTS := scripts/check_views.tcl scripts/scale_spef.py $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef
+
+check-views: views $(VIEWS_CHECK_INPUTS) $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).spef
 	$(call check_models,$(FINAL_DIR),$(REPORT_DIR),$(SDC_FUNC),$(VIEWS_DIR),$(LOG_DIR))
 	$(call check_models,$(B_FINAL_DIR),$(B_REPORT_DIR),$(SDC_B_FUNC),$(B_VIEWS_DIR),$(B_LOG_DIR))
 
 # The check must reject the fast model against the design at the slow
 # corner. Its reports and logs go to folders of their own, so that the
 # slow corner's real check keeps its own.
-test-check-views: views
-	! $(MAKE) --no-print-directory check-model CHECK_SOURCE=$(FINAL_DIR) CHECK_DIR=$(REPORT_DIR)/views_check_test \
-	  CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=slow CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_fast.lib CHECK_LOGS=$(LOG_DIR)/views_check_test
+test-check-views: $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_CHECK_INPUTS)
+	$(call check_design,$(FINAL_DIR),$(REPORT_DIR)/views_check_test,$(SDC_FUNC),slow,$(LOG_DIR)/views_check_test)
+	! $(call check_model,$(FINAL_DIR),$(REPORT_DIR)/views_check_test,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(LOG_DIR)/views_check_test)
 	grep "differ from the design by more than" $(LOG_DIR)/views_check_test/check_views_model_slow.log
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff-b: $(B_FINAL_DIR)/$(TOP).gds
-	$(SIGNOFF) run signoff/$(B_NAME).toml --record
+# Stepping B's sign-off, against stepping A's final netlist and database
+signoff-b: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).gds
+	$(SIGNOFF) run signoff/$(B_NAME).toml --record -j $(THREADS)
 
-signoff: signoff-b hold-area-b test-hold-area-b check-views test-check-views
+signoff: hold-area-b test-hold-area-b check-views test-check-views

@@ -27,6 +27,11 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# The extraction's capacitance scaled to the corner, as sign-off takes it,
+# read ahead of the constraints, whose port delays count from the
+# registers' mean clock arrival as the parasitics give it
+read_spef $::env(VIEWS_SPEF)
+
 if {"model" in $::env(VIEWS_OUTPUTS) && "constraints" in $::env(VIEWS_OUTPUTS)} {
   utl::error FLW 162 "a timing model and the constraints are written in sessions of their own"
 }
@@ -50,7 +55,6 @@ if {"model" in $::env(VIEWS_OUTPUTS)} {
   rename sdc_set_driving_cell set_driving_cell
 }
 source $::env(SETRC_TCL)
-read_spef $::env(VIEWS_SOURCE)/$design.spef
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -80,6 +84,13 @@ if {"model" in $::env(VIEWS_OUTPUTS)} {
   # source is the divider's gate inside the block, so its registers and
   # the forwarded clock are timed from clk through that gate instead.
   delete_generated_clock [get_clocks {aclk_fwd aclk}]
+
+  # The parasitics are read again to drop the output nets' reductions,
+  # which were made with the constraints' output loads while the port
+  # delays were resolved. write_timing_model sets those loads aside but
+  # keeps the reductions, which made every clock-to-output 64 ps too long
+  # at the slow corner.
+  read_spef $::env(VIEWS_SPEF)
 
   write_timing_model -library_name $design -cell_name $design $views_dir/${design}_$corner.lib
 }

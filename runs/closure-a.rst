@@ -156,16 +156,44 @@ placer keeps back the router's layer shares (*rmsc Specification*,
 section 9.2). No write-side register qualified: the raw rows' address and
 write data serve all six macros, and ``u_qmean``'s come from logic.
 
-=================================  =================  ==================
-Trial place-t1 against route-q2-d  Before             After
-=================================  =================  ==================
-overflow, whole block              73                 0
-overflow, ``u_raw1`` channel       22                 0
-setup WNS / TNS, slow (ns)         -0.077 / -0.104    -0.009 / -0.009
-farthest capture register          1,661 um           23.9 um
-worst read slack, ``u_coef0``      +0.086 ns          +1.283 ns
-worst read slack, ``u_raw3``       +1.250 ns          +2.178 ns
-=================================  =================  ==================
+The figures below compare the placed database of route-q2-d (before) with
+that of trial place-t1 (after), both at the slow corner on the placement
+estimate. The SRAM slacks of route-q2-d were measured on its placed
+database with the same query as the placement stage's new SRAM port
+report.
+
+==================================  =================  ==================
+Trial place-t1 against route-q2-d   Before             After
+==================================  =================  ==================
+overflow, whole block               73                 0
+overflow, ``u_raw1`` channel        22                 0
+overflow, the eight other channels  0                  0
+global route at placement           207 s              20 s
+setup WNS / TNS, slow (ns)          -0.077 / -0.104    -0.009 / -0.009
+farthest capture register           1,661 um           23.9 um
+==================================  =================  ==================
+
+The worst read and write slack of each macro is listed below, in ns.
+
+===========  =================  =================
+Macro        Before             After
+===========  =================  =================
+``u_raw0``   +1.869 / +5.656    +2.189 / +6.128
+``u_raw1``   +1.831 / +5.856    +2.185 / +6.314
+``u_raw2``   +1.512 / +5.652    +2.183 / +5.677
+``u_raw3``   +1.250 / +5.315    +2.178 / +5.776
+``u_raw4``   +2.069 / +5.226    +2.186 / +5.592
+``u_raw5``   +2.118 / +4.985    +2.178 / +5.376
+``u_qmean``  +1.831 / +1.368    +2.183 / +1.670
+``u_coef0``  +0.086 / +5.793    +1.283 / +5.554
+``u_coef1``  +1.183 / +6.421    +1.289 / +6.438
+===========  =================  =================
+
+The worst path left (-0.009 ns) is a 13 x 13 product in ``u_qstat``
+(``quad_white`` to ``product_white_white``). A chain of 23 single rebuffer
+cells from the placement stage's first timing repair had cost 2.3 ns on
+it, so that stage now removes such chains, as the clock-tree stage already
+did.
 
 5. Decoupling Capacitance (route-t1)
 ====================================

@@ -3,13 +3,14 @@
 # ===========================================================================
 
 # Run twice at one corner. The design session times the routed block as
-# the model was written: one corner, no driving cell, the register clock
-# traced from clk, no derates and no uncertainty. Every budgeted port then
-# gets a zero delay from clk and outputs a test load, and the worst slacks
-# go to a table. The model session (sta) times the Liberty model in a
-# one-cell netlist under the same conditions and compares. An output's
-# shortest clock-to-output is shown but not judged: the model holds one
-# delay for each arc, that of the longest path.
+# the model was written: one corner with the extraction scaled to it as
+# sign-off takes it, no driving cell, the register clock traced from clk,
+# no derates and no uncertainty. Every budgeted port then gets a zero
+# delay from clk and outputs a test load, and the worst slacks go to a
+# table. The model session (sta) times the Liberty model in a one-cell
+# netlist under the same conditions and compares. An output's shortest
+# clock-to-output is shown but not judged: the model holds one delay for
+# each arc, that of the longest path.
 
 set side      $::env(CHECK_VIEWS_SIDE)
 set corner    $::env(VIEWS_CORNER)
@@ -96,12 +97,17 @@ if {$side eq "design"} {
   set period [get_property [get_clocks clk] period]
   set_model_conditions $test_load
   source $::env(SETRC_TCL)
-  read_spef $::env(VIEWS_SOURCE)/$design.spef
+
+  # The extraction at the corner's capacitance, as sign-off takes it. It
+  # is read after the test loads are set: timed before, the output nets
+  # would keep reductions made with the constraints' loads.
+  read_spef $::env(VIEWS_SPEF)
 
   # A port that reaches no cell has no path
   set block [ord::get_db_block]
   set channel [open $figures_file w]
   puts $channel "period\t$period"
+  puts $channel "parasitics\t$::env(VIEWS_SPEF)"
   dict for {name slacks} [port_slacks] {
     set net [[$block findBTerm $name] getNet]
     if {$net eq "NULL" || [$net getITermCount] == 0} {
@@ -153,6 +159,8 @@ if {$side eq "design"} {
     set fields [split $line \t]
     if {[lindex $fields 0] eq "period"} {
       set period [lindex $fields 1]
+    } elseif {[lindex $fields 0] eq "parasitics"} {
+      set parasitics [lindex $fields 1]
     } elseif {[llength $fields] == 3} {
       dict set design_slacks [lindex $fields 0] [lrange $fields 1 2]
     } else {
@@ -162,6 +170,9 @@ if {$side eq "design"} {
   close $channel
   if {![info exists period] || [dict size $design_slacks] == 0} {
     fail "$figures_file holds no figures"
+  }
+  if {![info exists parasitics]} {
+    fail "$figures_file names no parasitics"
   }
 
   set model_file $::env(CHECK_VIEWS_MODEL)
@@ -175,7 +186,7 @@ if {$side eq "design"} {
   # Compare
   set report_file $check_dir/compare_$corner.rpt
   set channel [open $report_file w]
-  puts $channel "$model_file against $::env(VIEWS_SOURCE) at the $corner corner, tolerance $tolerance ns"
+  puts $channel "$model_file against $::env(VIEWS_SOURCE) with $parasitics at the $corner corner, tolerance $tolerance ns"
   puts $channel [format "%-24s %-6s %10s %10s %10s" port check design model difference]
   set misses 0
   set compared 0

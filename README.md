@@ -153,7 +153,7 @@ Other targets:
 | `make place` | placed database `build/rmsc/placed.odb` with its reports |
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | clock tree, hold repair by mode and corner, routing, the ECO stage on extracted parasitics, fill and GDS in `build/rmsc/final/` |
-| `make signoff` | both steppings to GDS, the recorded `signoff run` of `signoff/rmsc.toml` and `signoff/rmsc_b.toml`, and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
+| `make -j2 signoff` | every stepping to GDS, each stepping's recorded `signoff run` (`make signoff-a`, `make signoff-b`, `make signoff-c`), and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
 | `make eco-b`, `make gds-b`, `make signoff-b` | stepping B's ECO on stepping A's final database, its GDS in `build/rmsc_b/final/`, and its sign-off |
 | `make hold-area-b` | area of the hold buffers that stepping B adds, against 8% of the standard-cell area |
 | `make views` | hand-off views of both steppings in `build/rmsc/views/` and `build/rmsc_b/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
@@ -170,3 +170,9 @@ minutes; stepping B's ECO, fill and GDS took 34 minutes, and each recorded
 `signoff run` about 60 minutes, most of it in DRC, with both running side
 by side. `build/` is created
 on first use; it may be a link to a cache folder.
+
+`make signoff` is meant to run as `make -j2 signoff`. Every openroad
+session and every `signoff run` takes `THREADS` threads (8 by default, in
+`flow/settings.mk`), so two jobs use about 16 threads, which suits a
+machine of 15 or 16 cores. On a smaller machine, `THREADS` is lowered
+(for example `make -j2 signoff THREADS=4`).
