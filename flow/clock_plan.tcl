@@ -7,6 +7,17 @@
 # by cell function, since the nets behind the clock gates are not all
 # marked as clock nets.
 
+# Netlist edits made outside the resizer leave the estimator's parasitics
+# invalid, and its next command then stops (EST-0104). The placement
+# estimate is made again and, in an ECO session, the extraction read over
+# it, so that only the changed nets keep the estimate.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  if {[info exists ::eco_spef]} {
+    read_spef $::eco_spef
+  }
+}
+
 proc is_clock_gate {inst} {
   string match sg13g2_*lgcp_* [[$inst getMaster] getName]
 }
@@ -115,7 +126,7 @@ proc size_tree_buffers {limits leaves_only} {
       }
     }
     if {[[$driver getMaster] getName] ne $chosen} {
-      $driver swapMaster [[ord::get_db] findMaster $chosen]
+      replace_cell [$driver getName] $chosen
       incr resized
     }
   }
@@ -123,40 +134,8 @@ proc size_tree_buffers {limits leaves_only} {
 }
 
 proc size_leaves {limits} {
-  size_tree_buffers $limits 1
-}
-
-# Trunk buffers of a subtree whose mean arrival lies after the window
-# take the largest size, from the root down, since delay cells can only
-# bring the others up to it. Leaves keep their size. Returns the number
-# of buffers resized.
-proc speed_late_subtrees {largest} {
-  set resized 0
-  set master [[ord::get_db] findMaster $largest]
-  foreach net [tree_nets] {
-    set children [tree_children $net]
-    if {[llength $children] == 0} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver [$driver getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [[$driver getMaster] getName] eq $largest} {
-      continue
-    }
-    sta::find_timing_cmd 0
-    set arrivals [lmap iterm [tree_sinks $net] { sink_arrival $iterm }]
-    set arrivals [lsearch -all -inline -not -exact $arrivals ""]
-    if {[llength $arrivals] == 0} {
-      continue
-    }
-    if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] > $::window_end} {
-      $driver swapMaster $master
-      incr resized
-    }
-  }
+  set resized [size_tree_buffers $limits 1]
+  refresh_parasitics
   return $resized
 }
 
@@ -226,25 +205,13 @@ proc drive_late_gates {cell delay} {
       continue
     }
     lassign [$gate getLocation] x y
-    set index 0
-    while {[$block findInst "[$gate getName]_driver_$index"] ne "NULL" || [$block findNet "[$gate getName]_driver_$index"] ne "NULL"} {
-      incr index
-    }
-    set name "[$gate getName]_driver_$index"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block $name]
-    $new_net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $new_net
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $source
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $new_net
-      }
-    }
+    insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $clock_pin]] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_gate_driver
+    set gate_net [$clock_pin getNet]
+    $gate_net setSigType CLOCK
+    set buffer_input [clock_input [[$gate_net getFirstOutput] getInst]]
+    $buffer_input disconnect
+    $buffer_input connect $source
     # Buffers that drove only the gate
     set net $input_net
     while {$net ne $source && [llength [net_loads $net]] == 0} {
@@ -262,23 +229,19 @@ proc drive_late_gates {cell delay} {
       }
       set net $next
     }
+    refresh_parasitics
     incr moved
   }
   return $moved
 }
 
 # Up to four rounds against one window, since a gate given a driver can
-# still arrive late where its new wire is long. With estimate, the
-# placement estimate is brought up to date between rounds (tree stage);
-# otherwise the session estimates changed nets itself (ECO stage).
-# Returns the number of drivers added.
-proc drive_late_gates_in_rounds {cell delay estimate} {
+# still arrive late where its new wire is long. Returns the number of
+# drivers added.
+proc drive_late_gates_in_rounds {cell delay} {
   set total 0
   for {set round 1} {$round <= 4} {incr round} {
     set moved [drive_late_gates $cell $delay]
-    if {$estimate} {
-      estimate_parasitics -placement
-    }
     incr total $moved
     if {$moved == 0} {
       break
@@ -410,6 +373,7 @@ proc adjust_root_delay {target tolerance} {
       break
     }
     remove_chain_buffer $inst [lindex [net_loads [output_net $inst]] 0]
+    refresh_parasitics
     incr removed
     set arrival [port_insertion_delay]
   }

@@ -159,7 +159,7 @@ set cell_delay [dict create {*}$::env(CTS_DELAY_ESTIMATES)]
 foreach pass {1 2} {
   estimate_parasitics -placement
   set_window_about_mean
-  set drivers [drive_late_gates_in_rounds $::env(C_GATE_DRIVER) $::env(C_GATE_DRIVER_DELAY) 1]
+  set drivers [drive_late_gates_in_rounds $::env(C_GATE_DRIVER) $::env(C_GATE_DRIVER_DELAY)]
   utl::info FLW 152 "$drivers drivers added ahead of late clock gates"
   balance_tree
 }

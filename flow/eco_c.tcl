@@ -70,20 +70,22 @@ estimate_parasitics -placement
 read_spef $build_dir/${input}_$corner.spef
 
 # Clock tree on its extraction: leaves resized to their extracted load,
-# which the placement estimate set, late clock gates driven from earlier
-# in the tree, then the sinks balanced into a window about their mean
-# (flow/clock_routed.tcl), then the root delay set to stepping A's
-# insertion delay at the port registers. Every clock net is routed again
-# below.
+# which the placement estimate set, then the sinks balanced into a window
+# about their mean (flow/clock_routed.tcl), then the root delay set to
+# stepping A's insertion delay at the port registers. Late clock gates are
+# given drivers by the tree stage only: rewired inside the incremental
+# global route, their source nets stopped the next buffer insertion with
+# GRT-0703. Every clock net is routed again below.
 if {$::env(ECO_CLOCK)} {
+  set ::eco_spef $build_dir/${input}_$corner.spef
   set ::dbu [$block getDbUnitsPerMicron]
   set ::cell_delay [dict create {*}$::env(CTS_DELAY_ESTIMATES)]
   set resized_leaves [size_leaves $::env(C_LEAF_LOADS)]
   set clock_lines [list "leaf buffers resized: $resized_leaves"]
-  set_window_about_mean
-  lappend clock_lines "drivers added ahead of late clock gates: [drive_late_gates_in_rounds $::env(C_GATE_DRIVER) $::env(C_GATE_DRIVER_DELAY) 0]"
   lappend clock_lines [balance_routed_tree]
+  refresh_parasitics
   lappend clock_lines [adjust_root_delay $::env(C_PORT_INSERTION) $::env(C_PORT_TOLERANCE)]
+  refresh_parasitics
   set channel [open $eco_report a]
   foreach line $clock_lines {
     utl::info FLW 151 $line
@@ -108,11 +110,15 @@ if {$::env(ECO_SETUP)} {
   set_max_transition 0.8 [current_design]
 }
 
-# Cells on paths with setup slack to spare are downsized, keeping the
-# margin that covers the difference between this stage and sign-off
+# Cells on paths with setup slack to spare are downsized. The power
+# recovery keeps no setup margin of its own, so the setup uncertainty is
+# raised by the margin that covers the difference between this stage and
+# sign-off while it runs.
 if {$::env(ECO_POWER)} {
   set area_before [rsz::design_area]
-  repair_timing -setup -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+  set_clock_uncertainty -setup [expr {0.3 + $::env(ECO_SETUP_MARGIN)}] [all_clocks]
+  repair_timing -recover_power 100
+  set_clock_uncertainty -setup 0.3 [all_clocks]
   set line [format "power recovery: cell area %.0f to %.0f um2" [expr {1e12 * $area_before}] [expr {1e12 * [rsz::design_area]}]]
   utl::info FLW 152 $line
   set channel [open $eco_report a]

@@ -213,7 +213,26 @@ $(C_VIEWS_COPIES): $(C_VIEWS_DIR)/%: $(C_FINAL_DIR)/%
 # Checks against stepping A
 # ---------------------------------------------------------------------------
 
-.PHONY: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c signoff-c
+.PHONY: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c signoff-c \
+        check-clock-slew-c test-check-clock-slew-c
+
+# Clock-pin slew at typical after the first ECO session, judged
+# clock_slew(limit, name)
+define clock_slew
+QT_QPA_PLATFORM=offscreen BUILD_DIR=$(C_BUILD_DIR) REPORT_DIR=$(C_REPORT_DIR)/$(2) SDC_FUNC=$(SDC_C_FUNC) \
+	  CLOCK_SLEW_INPUT=eco_func_slow C_LEAF_SLEW_LIMIT=$(1) CLOCK_SLEW_JUDGE=1 \
+	  $(OPENROAD) -log $(C_LOG_DIR)/$(2).log scripts/clock_slew.tcl
+endef
+
+check-clock-slew-c: $(C_BUILD_DIR)/eco.odb scripts/clock_slew.tcl
+	@mkdir -p $(C_LOG_DIR)
+	$(call clock_slew,$(C_LEAF_SLEW_LIMIT),clock_slew_check)
+
+# The check must fail against a limit of 30 ps
+test-check-clock-slew-c: $(C_BUILD_DIR)/eco.odb scripts/clock_slew.tcl
+	@mkdir -p $(C_LOG_DIR)
+	! $(call clock_slew,0.030,clock_slew_test)
+	grep "over 0.030 ns of slew" $(C_LOG_DIR)/clock_slew_test.log
 
 # Each of C's models against C's design
 check-views-c: views-c scripts/check_views.tcl scripts/scale_spef.py $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).spef
@@ -273,5 +292,5 @@ test-compare-models-c: views scripts/compare_models.py
 # ---------------------------------------------------------------------------
 
 signoff-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb check-views-c check-clock-c \
-           test-check-clock-c compare-models-c test-compare-models-c
+           test-check-clock-c compare-models-c test-compare-models-c check-clock-slew-c test-check-clock-slew-c
 	$(SIGNOFF) run signoff/$(C_NAME).toml --record -j $(THREADS)

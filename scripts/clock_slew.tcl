@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set input $::env(CLOCK_SLEW_INPUT)
 set limit $::env(C_LEAF_SLEW_LIMIT)
+# In the ECO stage the report is written and the stage goes on; the check
+# (make check-clock-slew-c) fails on a pin over the limit
+set judge [expr {[info exists ::env(CLOCK_SLEW_JUDGE)] && $::env(CLOCK_SLEW_JUDGE)}]
 
 read_db $build_dir/$input.odb
 read_liberty $::env(TYP_CELL_LIB)
@@ -16,18 +19,23 @@ read_spef $build_dir/$input.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
-# Register and SRAM clock pins, worst first
+# Register and SRAM clock pins, each once, worst first
 set block [ord::get_db_block]
-set pins [all_registers -edge_triggered -clock_pins]
+set pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set pins [get_full_name $pin] $pin
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        dict set pins [get_full_name $pin] $pin
       }
     }
   }
 }
+set pins [dict values $pins]
 if {[llength $pins] == 0} {
   utl::error FLW 160 "no clock pins found in $input"
 }
@@ -51,7 +59,10 @@ foreach entry [lrange $slews 0 9] {
 }
 close $channel
 
-if {[llength $over] > 0} {
+if {[llength $over] > 0 && $judge} {
   utl::error FLW 161 "[llength $over] clock pins over $limit ns of slew at the typical corner, worst [lindex $over 0 0]"
+}
+if {[llength $over] > 0} {
+  utl::warn FLW 163 "[llength $over] clock pins over $limit ns of slew at the typical corner, worst [lindex $over 0 0]"
 }
 utl::info FLW 162 [format "%d clock pins, worst slew %.3f ns at the typical corner" [llength $slews] [lindex $slews 0 1]]
