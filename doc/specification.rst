@@ -841,8 +841,26 @@ two SRAM input pins of ``u_raw1`` 0.023 ns short of hold at sign-off (run
 route-q2-g). Saving the router's guide updates did not help. Clock nets
 routed again from their guides are written whole, and the next session
 routes clean (trials eco-t3 and eco-t4, *rmsc Runs*, *Record: Closure of
-Stepping A*). Stepping B's sessions do the same. The cause inside the
-router is not known.
+Stepping A*). Stepping B's and stepping C's sessions do the same.
+
+The fault is the detailed router's, on the nets of the ``clock_trunk``
+rule (433 of the 1,651 clock nets of run route-q2-i). Reading a routed
+database, the router drops the rule records of the stored wires, and
+writing them back it widens every segment, the narrowed pin segments too.
+With no netlist change at all, a detailed route on route-q2-i's routed
+database reported 1,810 spacing violations on trunk nets in its first
+three passes (546 on Metal1, 1,144 on Metal2), which may not reroute nets
+that already have wires; the later passes rerouted those nets, and a
+segment cut at a routing window's edge was written with one point, so
+that 233 trunk nets lost 366 segments (88,833 um of trunk wire left of
+103,712 um, 29.36 pF of clock capacitance left of 31.44 pF) while the
+router reported no violation (trial clock-t3). Marking the wires of every
+clock net whose pins are unchanged FIXED for the detailed route and
+ROUTED again after it kept all 433 trunk nets identical over two sessions
+in a row, with no DRT-0206 (trials clock-t4 and clock-t5), but did not
+shorten a session, since the router's first passes still cover the
+whole die (about 16 minutes at 4 threads). That workaround has not been
+run in a whole ECO stage and is not in the flow.
 
 13. Stepping B
 ==============

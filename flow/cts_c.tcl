@@ -144,11 +144,13 @@ utl::info FLW 144 "$trunk_nets trunk nets on the clock_trunk rule"
 # branch, which then arrives up to 0.7 ns after the bulk of the sinks.
 # The sinks are balanced into a window about their mean instead: delay
 # cells ahead of early subtrees from the root down, and chain buffers out
-# of late ones (flow/clock_balance.tcl, flow/clock_routed.tcl).
+# of late ones (flow/clock_balance.tcl, flow/clock_routed.tcl). The
+# buffers that it puts ahead of early sinks are sized as leaves.
 proc balance_tree {} {
   estimate_parasitics -placement
   utl::info FLW 145 [balance_routed_tree]
   estimate_parasitics -placement
+  utl::info FLW 153 "[size_leaves $::env(C_LEAF_LOADS)] leaf buffers resized after balancing"
 }
 
 # A gate far from the root hangs below a string of wire buffers, and its

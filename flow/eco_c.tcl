@@ -71,7 +71,9 @@ read_spef $build_dir/${input}_$corner.spef
 
 # Clock tree on its extraction: leaves resized to their extracted load,
 # which the placement estimate set, then the sinks balanced into a window
-# about their mean (flow/clock_routed.tcl), then the root delay set to
+# about their mean (flow/clock_routed.tcl), the buffers that the
+# balancing put ahead of early sinks sized too (in run c-2 they left two
+# SRAM clock pins at 124 and 134 ps at typical), then the root delay set to
 # stepping A's insertion delay at the port registers. Late clock gates are
 # given drivers by the tree stage only: rewired inside the incremental
 # global route, their source nets stopped the next buffer insertion with
@@ -84,6 +86,7 @@ if {$::env(ECO_CLOCK)} {
   set clock_lines [list "leaf buffers resized: $resized_leaves"]
   lappend clock_lines [balance_routed_tree]
   refresh_parasitics
+  lappend clock_lines "leaf buffers resized after balancing: [size_leaves $::env(C_LEAF_LOADS)]"
   lappend clock_lines [adjust_root_delay $::env(C_PORT_INSERTION) $::env(C_PORT_TOLERANCE)]
   refresh_parasitics
   set channel [open $eco_report a]
