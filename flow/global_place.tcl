@@ -84,13 +84,22 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Each register once, in the order found. The list is never sorted on its
+# object handles: they order by memory address, which changes from run to
+# run, and the tie cells below would be created in a different order.
+set unique_registers [dict create]
+foreach register $port_registers {
+  dict set unique_registers [$register getName] $register
+}
+set port_registers [dict values $unique_registers]
+
 # A cell that drives port registers alone, such as the clock gate of a
 # macro's capture registers or a tie cell on their resets, goes to their
 # centre. A tie cell shared with other loads gives the port registers a
 # tie cell of their own there instead.
 set tie_masters [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
 set sinks_of {}
-foreach register [lsort -unique $port_registers] {
+foreach register $port_registers {
   foreach iterm [$register getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       dict lappend sinks_of [[$iterm getNet] getName] $register
@@ -142,7 +151,7 @@ dict for {net_name registers} $sinks_of {
   $driver setPlacementStatus PLACED
   incr followers
 }
-utl::info FLW 40 "[llength [lsort -unique $port_registers]] SRAM port registers and $followers cells that drive them alone moved to the macro pins"
+utl::info FLW 40 "[llength $port_registers] SRAM port registers and $followers cells that drive them alone moved to the macro pins"
 
 # Legal positions for scan stitching and the floorplan checks
 detailed_placement

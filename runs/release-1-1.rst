@@ -90,3 +90,50 @@ threads with every clock net routed again: the router's first passes
 cover the whole die whatever changed. The workaround has not been run
 in a whole ECO stage, with its clock balancing and antenna repair, and is
 not in the flow.
+
+3. Two Builds of One Commit (det)
+=================================
+
+A clean build of 64b826d made elsewhere matched run route-q2-i at
+placement and the tree stage by their summary figures, but its routed
+tree, ECO stage and both steppings' figures differed. ``make
+compare-databases`` (``scripts/compare_databases.tcl``) compares two
+databases by category (design, instances, terminals, nets, guides, wires,
+supply shapes, storage order) and prints the first difference of each; it
+was seen to name a cell moved by one site, and to fail on a missing or
+truncated database.
+
+A clean build of the current flow at 4 threads (run det1) matched
+route-q2-i's folder byte for byte from synthesis to the pins stage. The
+global placement stage was the first to differ, and only in order: five
+tie cells of the port-register step, with their nets, were created in
+another order. Placed and tree databases held the same content in the
+same changed order. The step sorted the port registers with ``lsort
+-unique`` on their object handles, which are memory addresses, and that
+order decided the order of the tie cells. Five runs from one pins
+database gave four orders, two of them at the same thread count, so the
+cause is memory layout, not threads.
+
+The order reaches the routing. The route stage itself repeats: two runs
+from route-q2-i's tree database at 4 threads were byte-identical to each
+other and to route-q2-i's own at 8 threads. From det1's tree database,
+whose content equals route-q2-i's in another order, the route stage was
+the same up to detailed routing and split at track assignment:
+
+======================================  ==========  ============
+Router line                             route-q2-i  det1's tree
+======================================  ==========  ============
+DRT-0186 vertical wires                 30,818      30,872
+DRT-0186 horizontal wires               26,043      26,028
+violations after iteration 0            21,869      21,825
+======================================  ==========  ============
+
+The step now keeps each register once in the order found, by name. Four
+runs of the fixed stage (two at 8 threads, one at 4, one at 4 with
+another memory layout) gave byte-identical global databases. A build
+after the fix repeats itself but does not reproduce route-q2-i, so
+release 1.1's figures of steppings A and B come from a new build. The
+stages' input lists also gained the tie cells, which the floorplan,
+global and stitch stages read, and sign-off's SDC helper, which the
+constraints source. Not run: the fixed flow past global placement, and a
+second build through the ECO stage.
