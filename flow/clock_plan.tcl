@@ -125,6 +125,11 @@ proc size_tree_buffers {limits leaves_only} {
         break
       }
     }
+    # The forwarded clock's port keeps stepping A's driver, so that its
+    # arcs in the timing model do not change
+    if {[llength [$net getBTerms]] > 0} {
+      set chosen $::env(C_PORT_CLOCK_DRIVER)
+    }
     if {[[$driver getMaster] getName] ne $chosen} {
       replace_cell [$driver getName] $chosen
       incr resized
@@ -312,6 +317,28 @@ proc port_register_clock_pins {} {
     }
   }
   return $pins
+}
+
+# Cells that set the block's port timing: the buffer on every port and the
+# registers at the pixel and output ports
+proc port_path_cells {} {
+  set cells [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        dict set cells [$inst getName] 1
+      }
+    }
+  }
+  foreach iterm [port_register_clock_pins] {
+    dict set cells [[$iterm getInst] getName] 1
+  }
+  return [lmap name [dict keys $cells] { sta::find_instance $name }]
 }
 
 # Mean arrival of clk at the port registers, ns

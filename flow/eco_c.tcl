@@ -54,6 +54,7 @@ report_corners $eco_report "$mode mode, $corner corner: routed, extracted, befor
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set clock_pins_before [clock_net_pins]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -116,12 +117,26 @@ if {$::env(ECO_SETUP)} {
 # Cells on paths with setup slack to spare are downsized. The power
 # recovery keeps no setup margin of its own, so the setup uncertainty is
 # raised by the margin that covers the difference between this stage and
-# sign-off while it runs.
+# sign-off while it runs. The port buffers and port registers are left
+# alone: in run c-2 the recovery took 41 output port buffers down to
+# sg13g2_buf_1 and moved the timing model's clock-to-output on out_* by up
+# to 0.3 ns at 50 fF.
 if {$::env(ECO_POWER)} {
   set area_before [rsz::design_area]
+  set port_cells [port_path_cells]
+  set_dont_touch $port_cells
   set_clock_uncertainty -setup [expr {0.3 + $::env(ECO_SETUP_MARGIN)}] [all_clocks]
   repair_timing -recover_power 100
   set_clock_uncertainty -setup 0.3 [all_clocks]
+  unset_dont_touch $port_cells
+  # Smaller drivers left four SRAM data inputs over the SRAMs' own slew
+  # limit in run c-2, so transitions and loads are repaired again
+  set_max_transition $::env(REPAIR_SLEW) [current_design]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+  set_max_transition 0.8 [current_design]
   set line [format "power recovery: cell area %.0f to %.0f um2" [expr {1e12 * $area_before}] [expr {1e12 * [rsz::design_area]}]]
   utl::info FLW 152 $line
   set channel [open $eco_report a]
@@ -194,12 +209,6 @@ dict for {name net} $changed_nets {
   }
 }
 
-# A session that routes also routes every clock net again from its guides
-# (flow/clock_wires.tcl gives the cause)
-set rerouted_clock_nets 0
-if {$changed_cells > 0} {
-  set rerouted_clock_nets [destroy_clock_wires]
-}
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
@@ -213,6 +222,17 @@ if {[regexp {FAIL|ERROR} $placement_findings]} {
 # ---------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ---------------------------------------------------------------------------
+
+# Clock wires that the session keeps are held fixed through the detailed
+# route, so that the tree balanced on the first session's extraction keeps
+# its wires (flow/clock_wires.tcl gives the cause). In run c-2, which
+# routed every clock net again in each session, the skew at the slow
+# corner grew from 0.34 ns after the first session to 0.42 ns.
+set fixed_clock_nets {}
+set rerouted_clock_nets 0
+if {$changed_cells > 0} {
+  lassign [fix_clock_wires $clock_pins_before] fixed_clock_nets rerouted_clock_nets
+}
 
 # Each detailed route spends minutes on pin access however few nets it
 # routes, so antennas are repaired in the last session only, which checks
@@ -230,6 +250,7 @@ if {$::env(ECO_ANTENNAS)} {
   }
 }
 set detailed_seconds [expr {[clock seconds] - $start}]
+release_clock_wires $fixed_clock_nets $clock_pins_before
 
 set violations 0
 if {$changed_cells > 0 && [file exists $report_dir/eco_drc.rpt]} {

@@ -36,6 +36,8 @@ C_LEAF_LOADS       := sg13g2_buf_2 0.040 sg13g2_buf_4 0.080 sg13g2_buf_8 0.160
 # the wire to the gate, for the choice of its source net
 C_GATE_DRIVER       := sg13g2_buf_16
 C_GATE_DRIVER_DELAY := 0.30
+# Driver of the forwarded clock's port, stepping A's
+C_PORT_CLOCK_DRIVER := sg13g2_buf_16
 # Clock-pin slew (ns) at the typical corner over which the first ECO session
 # resizes a leaf
 C_LEAF_SLEW_LIMIT  := 0.120
@@ -84,9 +86,9 @@ C_ECO_INPUTS          = flow/eco_c.tcl flow/clock_plan.tcl flow/clock_balance.tc
 C_FINISH_INPUTS       = flow/finish.tcl flow/corners.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/eco.odb
 
 C_CTS_VARIABLES      := $(CTS_VARIABLES) $(C_VARIABLES) C_LEAF_LOADS C_PORT_INSERTION ECO_CLOCK_WINDOW C_GATE_DRIVER \
-                        C_GATE_DRIVER_DELAY
+                        C_GATE_DRIVER_DELAY C_PORT_CLOCK_DRIVER
 C_ECO_VARIABLES      := $(ECO_VARIABLES) $(C_VARIABLES) C_LEAF_LOADS C_LEAF_SLEW_LIMIT C_PORT_INSERTION C_PORT_TOLERANCE \
-                        C_GATE_DRIVER C_GATE_DRIVER_DELAY
+                        C_GATE_DRIVER C_GATE_DRIVER_DELAY C_PORT_CLOCK_DRIVER
 
 $(C_STAMP_DIR)/placed.hash: $(BUILD_DIR)/stitched.odb FORCE
 	$(call stamp,placed_c,$(C_PLACED_INPUTS),$(PLACED_VARIABLES) $(C_VARIABLES))
@@ -112,7 +114,7 @@ $(C_BUILD_DIR)/placed.odb: $(C_STAMP_DIR)/placed.hash
 # C's tree, then hold repair in each mode at each corner as for stepping A
 $(C_BUILD_DIR)/cts.odb: $(C_STAMP_DIR)/cts.hash
 	$(call c_run,flow/cts_c.tcl,cts,C_LEAF_LOADS="$(C_LEAF_LOADS)" C_PORT_INSERTION=$(C_PORT_INSERTION) \
-	  C_GATE_DRIVER=$(C_GATE_DRIVER) C_GATE_DRIVER_DELAY=$(C_GATE_DRIVER_DELAY))
+	  C_GATE_DRIVER=$(C_GATE_DRIVER) C_GATE_DRIVER_DELAY=$(C_GATE_DRIVER_DELAY) C_PORT_CLOCK_DRIVER=$(C_PORT_CLOCK_DRIVER))
 	printf '%-6s %-6s %-7s %10s %10s %10s\n' mode corner step "hold WNS" "hold TNS" "setup WNS" > $(C_REPORT_DIR)/hold.rpt
 	rm -f $(C_BUILD_DIR)/hold_critical_nets.txt
 	$(call c_run,flow/hold.tcl,hold_func_slow,HOLD_MODE=func HOLD_CORNER=slow HOLD_INPUT=tree HOLD_OUTPUT=hold_1)
@@ -130,7 +132,7 @@ define c_eco_session
 	$(call c_scale,$(1))
 	$(call c_run,flow/eco_c.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) \
 	  ECO_ANTENNAS=$(6) ECO_CLOCK=$(7) ECO_POWER=$(8) C_LEAF_LOADS="$(C_LEAF_LOADS)" \
-	  C_GATE_DRIVER=$(C_GATE_DRIVER) C_GATE_DRIVER_DELAY=$(C_GATE_DRIVER_DELAY) \
+	  C_GATE_DRIVER=$(C_GATE_DRIVER) C_GATE_DRIVER_DELAY=$(C_GATE_DRIVER_DELAY) C_PORT_CLOCK_DRIVER=$(C_PORT_CLOCK_DRIVER) \
 	  C_PORT_INSERTION=$(C_PORT_INSERTION) C_PORT_TOLERANCE=$(C_PORT_TOLERANCE))
 endef
 

@@ -76,3 +76,122 @@ the wire buffers left without loads (specification, section 5.4, step 6).
 With the balancing window re-centred in every round, the gates oscillated
 between early and late; against one window, four gates were given a
 driver and the second pass found none late.
+
+3. Run c-1 (stopped)
+====================
+
+Run c-1 routed tree-t4's tree. It was stopped during detailed routing,
+after 55 minutes, once tree-t5 had shown the cause of tree-t4's skew, so
+that its threads went to run c-2. It left no database past the tree
+stage.
+
+4. Run c-2
+==========
+
+Run c-2 is stepping C's flow on C's placed database (stepping A's
+stitched database from run route-q2-i with C's placement stage) with
+tree-t5's tree, routing, the five ECO sessions, fill and GDS, each stage
+at 8 threads. Two things were done by hand on its databases and are not
+in the flow:
+
+- The tree stage of c-2 created the late gates' drivers by database
+  calls, with instance and net names like ``u_wint/u_pipeline_gate/u_gate_driver_0``.
+  The timer dropped the coupling nodes of those nets from the extraction
+  (``STA-1652 ... pin u_wint_u_pipeline_gate_u_gate_driver_0:10 not
+  found``), first because of the slashes and then because each net had
+  its instance's name. The four instances and nets were renamed by a
+  scratch script in the routed and ECO databases; the flow now makes the
+  drivers with ``insert_buffer``, which names them itself.
+- The first ECO session was started once before the renaming and stopped.
+
+The tree stage, the routed database and the first ECO session gave:
+
+==============================================  ==========================
+Figure                                          c-2
+==============================================  ==========================
+registers after the tree stage, estimate        2.354 to 2.628 ns
+port registers' mean after the tree stage       2.486 ns
+router violations after routing                 0
+leaves resized in the first ECO session         149
+first session's balancing                       13 delay cells added, 4
+                                                chain buffers removed;
+                                                sinks 2.104 to 2.613 ns
+                                                before, 2.190 to 2.533 ns
+                                                after
+root delay in the first session                 2 buffers added; port
+                                                registers' mean 2.247 to
+                                                2.436 ns
+power recovery in the first session             cell area 2,473,872 to
+                                                2,465,256 um2 (with the
+                                                SRAMs)
+clock-pin slew at typical after it              3 pins over 120 ps: 0.134 ns
+                                                (``u_linebuf`` capture
+                                                enable 4, ``u_raw1`` SRAM),
+                                                0.124 ns (``u_qmean`` SRAM)
+==============================================  ==========================
+
+On the final database (``make check-clock-c``, slow corner, extraction
+times 1.12):
+
+::
+
+    # clk at the registers of build/rmsc_c/final/rmsc.odb, slow corner, ns
+    earliest              2.365
+    latest                2.788
+    mean                  2.513
+    port_mean             2.446
+    skew                  0.423
+    port_difference      -0.024   limit 0.100
+
+The port registers' mean insertion delay is within 0.024 ns of stepping
+A's 2.470 ns. The skew grew from the first session's 0.34 ns to 0.42 ns:
+every later session destroyed and routed again all clock nets, so the
+tree balanced on the first session's extraction was not the tree that
+was finally extracted.
+
+Workload power (``make power-breakdown POWER_LEVEL=rmsc_c``, sign-off's
+activity of c-2, typical corner) fell from 63.94 mW to 50.46 mW, and
+sign-off's per-instance table sums to 50.71 mW, against the goal of
+54.5 mW:
+
+=============================  ==========  ==========  ===========
+Class                          Stepping A  c-2         Change
+=============================  ==========  ==========  ===========
+clock tree and clock gates     20.47 mW    7.35 mW     -13.12 mW
+flip-flops                     17.57 mW    17.34 mW    -0.23 mW
+SRAMs                          15.17 mW    15.17 mW    0
+logic, port and read buffers   10.73 mW    10.60 mW    -0.13 mW
+total                          63.94 mW    50.46 mW    -13.48 mW
+=============================  ==========  ==========  ===========
+
+The tree has 1,642 cells and drives 26.23 pF of wire and 25.83 pF of pins
+(stepping A: 2,263 cells, 31.35 and 51.90 pF). By master: 376
+``sg13g2_buf_8`` take 3.04 mW, 1,024 ``sg13g2_buf_2`` 3.00 mW, 190
+``sg13g2_buf_4`` 0.92 mW, 14 ``sg13g2_buf_16`` (wire buffers and the
+late gates' drivers) 0.26 mW, 19 delay cells 0.06 mW and the 19 clock
+gates 0.07 mW. The leaves sit on levels 14 to 17 from ``clk``; 548 cells
+on level 14 take 1.88 mW.
+
+Three of the project's checks and one of sign-off's failed on c-2:
+
+- Electrical (sign-off): four SRAM data inputs over the macros' own
+  slew limit of 0.595 ns at the slow corner, worst ``u_raw5/u_macro/A_DIN[1]``
+  at 0.731 ns, in both modes. The power recovery of the first session
+  had downsized their drivers after the transition repair.
+- Port arcs (``make compare-models-c``): 388 of 508 arcs over 30 ps. The
+  power recovery took 41 output port buffers down to ``sg13g2_buf_1``,
+  and the forwarded clock's port was driven by an ``sg13g2_buf_4`` where
+  stepping A has an ``sg13g2_buf_16``.
+- Skew (``make check-clock-c``): 0.423 ns against 0.30 ns.
+- Clock-pin slew at typical: 3 pins over 120 ps, because the balancing
+  put ``sg13g2_buf_4`` cells ahead of early sinks after the leaves were
+  sized.
+
+The flow was changed for each: the power recovery leaves the port
+buffers and port registers alone and is followed by a transition and
+load repair; the forwarded clock's port keeps ``sg13g2_buf_16``; the
+leaves are sized again after every balancing; and the ECO sessions hold
+the clock wires they keep FIXED through the detailed route (*Record:
+Corrections to Release 1.0*, section 2), so that the first session's
+balance is what is extracted at the end. Run c-3 repeats the ECO stage
+with these changes on c-2's routed database.

@@ -5,9 +5,10 @@
 """Compares the port arcs of two Liberty timing models of one block.
 
 Delay and constraint tables (cell_rise, cell_fall, rise_constraint,
-fall_constraint) of the data ports must hold the same arcs at the same
-indices and differ by no more than the limit at any point. Transitions
-and the clock pin's tree latency arcs are reported only.
+fall_constraint) of the data ports must hold the same arcs and differ by
+no more than the limit at any index point of the reference that lies
+inside the model's index range. Transitions and the clock pin's tree
+latency arcs are reported only.
 """
 
 import argparse
@@ -49,6 +50,57 @@ def numbers(body, name):
     if not match:
         return None
     return [float(value) for value in re.split(r'[",\s\\]+', match.group(1)) if value]
+
+
+def interpolate(axis, value):
+    """Returns (lower index, weight) for linear interpolation on an axis."""
+    if len(axis) == 1:
+        return 0, 0.0
+    lower = 0
+    while lower < len(axis) - 2 and value > axis[lower + 1]:
+        lower += 1
+    return lower, (value - axis[lower]) / (axis[lower + 1] - axis[lower])
+
+
+def value_at(indices, values, point):
+    """A table's value at a point, linear in each index."""
+    first, second = indices
+    if first is None:
+        return values[0]
+    row, row_weight = interpolate(first, point[0])
+    if second is None:
+        upper = values[min(row + 1, len(values) - 1)]
+        return values[row] + row_weight * (upper - values[row])
+    width = len(second)
+    column, column_weight = interpolate(second, point[1])
+
+    def entry(r, c):
+        return values[min(r, len(first) - 1) * width + min(c, width - 1)]
+
+    low = entry(row, column) + column_weight * (entry(row, column + 1) - entry(row, column))
+    high = entry(row + 1, column) + column_weight * (entry(row + 1, column + 1) - entry(row + 1, column))
+    return low + row_weight * (high - low)
+
+
+def common_points(reference, model):
+    """The reference's index points that lie inside the model's index range.
+
+    A model's output tables are indexed by load up to the limit of the cell
+    that drives the port, so two steppings with different port drivers have
+    different indices; they are compared where both are characterised.
+    """
+    axes = []
+    for reference_axis, model_axis in zip(reference, model):
+        if reference_axis is None or model_axis is None:
+            if reference_axis != model_axis:
+                return []
+            axes.append([None])
+            continue
+        inside = [value for value in reference_axis if min(model_axis) <= value <= max(model_axis)]
+        if not inside:
+            return []
+        axes.append(inside)
+    return [(first, second) for first in axes[0] for second in axes[1]]
 
 
 def arcs(path):
@@ -95,10 +147,12 @@ def main():
             continue
         (reference_indices, reference_values) = reference[key]
         (model_indices, model_values) = model[key]
-        if reference_indices != model_indices or len(reference_values) != len(model_values):
-            failures.append(f"{' '.join(key)}: tables differ in their indices")
+        points = common_points(reference_indices, model_indices)
+        if not points:
+            failures.append(f"{' '.join(key)}: tables share no index range")
             continue
-        difference = max(abs(a - b) for a, b in zip(reference_values, model_values))
+        difference = max(abs(value_at(reference_indices, reference_values, point)
+                             - value_at(model_indices, model_values, point)) for point in points)
         rows.append((key, difference))
         if judged(key) and difference > options.limit:
             failures.append(f"{' '.join(key)}: {difference * 1000:.1f} ps")
