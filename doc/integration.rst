@@ -265,3 +265,26 @@ The chip must provide the following for either stepping.
   TopMetal2 only. The column readout abuts the south edge, and the
   formatter's channel leaves the south pins reachable in the order of
   section 2. The north pins are reached from the north.
+
+9. Stepping C
+=============
+
+Stepping C is a full-layer revision for power that drops into stepping
+A's place: the same outline, pins and pin order, and the same TopMetal1
+straps and feed points, which sign-off's frozen check compares with
+stepping A's final database. Its constraints are stepping A's with
+stepping B's hold uncertainty (60 ps) and transition limit (0.8 ns), in
+``constraints/rmsc_c_func.sdc`` and ``constraints/rmsc_c_shift.sdc``. Its
+views are built by ``make views-c`` into ``build/rmsc_c/views/`` in the
+same files and the same way as the other steppings' (section 8).
+
+The chip's clock tree is balanced to stepping A's insertion delay. The
+mean arrival of ``clk`` at C's port registers is held within 0.10 ns of
+stepping A's at the slow corner, and C's port arcs are compared with A's
+at each corner (``make check-clock-c``, ``make compare-models-c``). The
+figures of the last run are in *rmsc Runs*, *Record: Stepping C*: in run
+c-2 the port registers' mean was 2.446 ns against A's 2.470 ns, but its
+output port buffers had been downsized and its port arcs were not within
+30 ps of A's, so c-2's views are not a drop-in replacement for A's.
+Until a run of stepping C passes that comparison, the chip must time
+stepping C from its own views.

@@ -30,3 +30,18 @@ rmsc_b,setup_slack_ns,0.087891
 rmsc_b,synth_cells,51844
 rmsc_b,timed_endpoints,26210
 rmsc_b,wire_length_um,3.44503e+06
+rmsc_c,bench_latency_cycles,27
+rmsc_c,bench_mpixel_per_s,206.02
+rmsc_c,cell_area_um2,889014
+rmsc_c,core_area_um2,4.40234e+06
+rmsc_c,die_area_um2,4.49568e+06
+rmsc_c,excepted_endpoints,40
+rmsc_c,exceptions,10
+rmsc_c,hold_slack_ns,0.051866
+rmsc_c,max_delays_ns,49.708
+rmsc_c,period_ns,9.708
+rmsc_c,power_mw,50.715
+rmsc_c,setup_slack_ns,0.038106
+rmsc_c,synth_cells,41591
+rmsc_c,timed_endpoints,26210
+rmsc_c,wire_length_um,3.42332e+06

@@ -9,7 +9,9 @@ and sends an RGGB Bayer mosaic and the white plane to the CSI-2 formatter at
 two pixels per clock. It is one flat block of about 41,600 standard cells and
 nine single-port SRAMs, with an AXI4-Lite register port, full scan and clock
 gating. Stepping A is the sampling release; stepping B is a timing ECO on
-A's routed database for 60 ps of hold uncertainty and 0.8 ns transitions.
+A's routed database for 60 ps of hold uncertainty and 0.8 ns transitions;
+stepping C is a full-layer revision of A for 15% less workload power, at
+stepping B's margins, that drops into A's place on the chip.
 
 ![Routed block](runs/routed_layout.png)
 
@@ -20,75 +22,79 @@ centre column.
 
 ## Status
 
-Stepping A is signed off by `signoff run`: run route-q2-i gave **SIGNOFF
-PASS** for `signoff/rmsc.toml`, with 29 checks passed and none open, and
-`signoff run --release` passed on it (30 checks, its figures compared
-with the record). The project's own checks passed (timing figures, floorplan and scan check, four-state check, scan flush, each with
-its failure on a bad input), and the clock skew at the slow corner is
-0.253 ns, inside the target of 0.30 ns.
+Release 1.0 is signed off: stepping A by run route-q2-i and stepping B by
+run b-q2-i each gave **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks;
+`signoff/rmsc_b.toml`, 30 checks) and passed `signoff run --release`
+(*Record: Release 1.0*).
 
-Stepping B is signed off too: run b-q2-i, its ECO on route-q2-i's final
-database, gave **SIGNOFF PASS** for `signoff/rmsc_b.toml`, with 30 checks
-passed (frozen and the ECO's size goals among them), and `signoff run
---release` passed on it (31 checks, its figures compared with the
-record). A stepping A cell that the transition repair resizes beyond its free space is now put back and its net buffered
-(run b-q2-h had failed frozen placement on one such cell).
+Release 1.1 adds stepping C and is not signed off. Its flow differs from
+1.0 in ways that change the databases of steppings A and B, so neither
+has been rebuilt or signed off again at this commit:
 
-Both steppings come from one build folder that started empty. `make final`
-ran in it three times as the flow's commits landed: synthesis to global
-placement at commit 6fed8d7, scan stitching to routing at e492081, and the
-ECO stage, fill and GDS at 77e5c73; each time make reused the stages whose
-input hashes were unchanged, and every stage's inputs are those of the
-release commit (the stamps in `build/rmsc/stamps` hold them). The
-recorded sign-off runs, stepping B's stages and the project's own checks
-are the targets of `make signoff`, started as parallel `make` calls and
-`signoff run` commands at commit 0e1f118, which changes no input of the
-flow. At commit a3bc8e1, which adds these records, `make` found every
-stage of both steppings up to date in that folder (no stage's input hash
-changed) and ran the hold-area and view checks' failure tests again. A
-single `make signoff` from an empty folder at one commit has not been run.
+- Global placement made five tie cells in an order set by memory
+  addresses, so two builds of one commit differed from detailed routing
+  on; it now repeats (*Record: Corrections to Release 1.0*, section 3).
+- Stepping B's ECO locks stepping A's cells during the hold repair, which
+  had let the placer move five of them (section 1 of that record).
+- The hand-off timing models are written from each corner's parasitics
+  (the slow and fast models had been written from the nominal ones).
 
-Open points and known weaknesses, none of which fails a check:
+Stepping C was built by run c-2 from route-q2-i's stitched database
+through GDS. Its workload power is 50.46 mW by the project's breakdown
+(sign-off's per-instance table: 50.71 mW) against the goal of 54.5 mW
+(stepping A: 63.94 mW), with the clock tree down from 20.47 to 7.35 mW,
+and the port registers' mean insertion delay is within 0.024 ns of
+stepping A's. c-2 is not signed off: sign-off's electrical check failed
+on four SRAM data inputs, the skew is 0.423 ns against 0.30 ns, the
+timing models' port arcs are not within 30 ps of A's, and three clock
+pins exceed 120 ps of slew at typical (*Record: Stepping C*). The flow
+has a fix for each; run c-3 repeats the ECO stage with them. These misses
+stand in `signoff/pending`.
 
-- Every ECO session that routes also routes all 1,648 clock nets again,
-  even for two changed cells (about 14 minutes each), because a detailed
-  route on a database read from disk writes the clock nets it did not
-  route with pieces missing; the router's fault behind this is not
-  explained (*rmsc Specification*, section 12.3).
-- In stepping B's fast functional session five stepping A cells (two of
-  `u_raw4`, three decap cells) had changed place or orientation by the end
-  of the repair although the legaliser reports moving only new cells; the
-  session put them back, and what changed them was not found.
-- The integration notes' figures on the AXI4-Lite handshake outputs'
-  shortest clock-to-output were read on run route-q2-e and not again.
-- The decap amount rests on an assumed droop, read buffers remain on the
-  SRAM outputs, the trunk's double-width rule applies on Metal2 to Metal5,
-  and the upper-layer clock trunk of the specification is not built.
+A single `make -j2 signoff` of all three steppings from an empty build
+folder at one commit has not been run.
+
+Open points and known weaknesses:
+
+- The detailed router drops the non-default rule of the clock trunk's
+  wires when it reads a routed database and then writes some trunk nets
+  with segments missing. Steppings A and B route every clock net again in
+  each ECO session; stepping C holds the clock wires it keeps FIXED
+  instead, which two trial sessions and run c-3 have used but no signed
+  off run (*rmsc Specification*, section 12.3).
+- The decap amount rests on an assumed droop, and read buffers remain on
+  the SRAM outputs (their 466 cells take under 0.1 mW).
 
 Figures and runs: stepping A from run route-q2-i, stepping B from run
-b-q2-i (its ECO on route-q2-i's final database). Figures marked (own) are
-the project's `make timing-figures`; the others are sign-off's, recorded
-in `runs/signoff.csv`.
+b-q2-i (its ECO on route-q2-i's final database), stepping C from run c-2
+(from route-q2-i's stitched database). Figures marked (own) are the
+project's checks (`make timing-figures` for A and B, `make check-clock-c`,
+`make compare-models-c`, `make power-breakdown` and the ECO stage's slew
+report for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (route-q2-i) | Stepping B (b-q2-i) |
-|---|---|---|---|
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.0886 ns | +0.0879 ns |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B) | func +0.170 / +0.109 / +0.030 ns, shift +0.238 / +0.127 / +0.048 ns at slow / typical / fast | func +0.206 / +0.118 / +0.046 ns, shift +0.216 / +0.124 / +0.046 ns |
-| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | same RTL and netlist |
-| Latency | at most 30 clocks | 27 clocks for every pair (bench) | same |
-| Max transition | 1.2 ns (A), 0.8 ns (B) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (own) | electrical passes at 0.8 ns |
-| Clock-pin slew at typical | 150 ps (clocks check) | clocks passes, 16 of 16 | clocks passes, 16 of 16 |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen |
-| Outline | 3:2, 53% starting utilization | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen |
-| Global-route overflow | none | 0 at placement in every channel | frozen |
-| DRC, LVS, antennas | clean, no waiver | clean | clean |
-| Static IR drop per rail | 2% of the block's 3% | 0.126% | 0.126% |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; 105 of 21,443 points rest on random runs | rtl passes, 7 of 7; equiv with A passes |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 43 added, 0 resized, 0 moved: 0.083%; hold buffers 693.10 um2, 0.073% of cell area (own) |
-| Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | - |
-| Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - |
-| SRAM read slack, slow corner | positive | +1.016 (`u_coef1`) to +2.047 ns (own) | - |
+| Target | Requirement | Stepping A (route-q2-i) | Stepping B (b-q2-i) | Stepping C (c-2) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL: electrical; 29 checks passed |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.0886 ns | +0.0879 ns | +0.0381 ns |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.170 / +0.109 / +0.030 ns, shift +0.238 / +0.127 / +0.048 ns at slow / typical / fast | func +0.206 / +0.118 / +0.046 ns, shift +0.216 / +0.124 / +0.046 ns | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns |
+| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | same RTL and netlist | 206.02 Mpixel/s (bench) |
+| Latency | at most 30 clocks | 27 clocks for every pair (bench) | same | 27 clocks (bench) |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (own) | electrical passes at 0.8 ns | electrical fails: four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16 | clocks passes, 16 of 16 | clocks passes, 16 of 16; 3 pins over 120 ps, worst 0.134 ns (own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen | 0.423 ns (sign-off's and own, sinks 2.365 to 2.788 ns) |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (own) | tree frozen | 2.446 ns, 0.024 ns from A's (own) |
+| Port arcs of the timing models | C: within 30 ps of A's | - | - | 388 of 508 arcs over 30 ps at slow (own) |
+| Workload power, typical corner | C: at most 54.5 mW | 64.20 mW (63.94 mW by class, own: tree 20.47) | not measured | 50.71 mW (50.46 mW by class, own: tree 7.35) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen | frozen against A (frozen passes, 5 of 5); 56.05% routed |
+| Global-route overflow | none | 0 at placement in every channel | frozen | 0 at placement (A's placement) |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | clean |
+| Static IR drop per rail | 2% of the block's 3% | 0.126% | 0.126% | 0.096% |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; 105 of 21,443 points rest on random runs | rtl passes, 7 of 7; equiv with A passes | rtl passes, 7 of 7; equiv passes |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 43 added, 0 resized, 0 moved: 0.083%; hold buffers 693.10 um2, 0.073% of cell area (own) | - |
+| Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - | same synthesis |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | - | bench 14 of 14, coverage and mutants pass |
+| Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - | not compared |
+| SRAM read slack, slow corner | positive | +1.016 (`u_coef1`) to +2.047 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
@@ -102,12 +108,23 @@ databases.
 
 `make views` builds, for each stepping, the GDS, the LEF abstract,
 Liberty models of the functional mode at the slow, typical and fast
-corners (each written in a session with that corner alone), the netlist,
-SPEF at each corner and the SDC of each mode (*rmsc Integration Notes*,
-section 8). They were built for route-q2-i (A) and b-q2-i (B) and
-checked against the full design: 227 of 227 port checks of each model
-within 20 ps, the largest differences 9, 5 and 3 ps at the slow, typical
-and fast corners (`make check-views`).
+corners (each written in a session with that corner alone, from that
+corner's parasitics), the netlist, SPEF at each corner and the SDC of
+each mode (*rmsc Integration Notes*, section 8). Re-written on the
+release databases of route-q2-i (A) and b-q2-i (B), every model agrees
+with the full design on 227 of 227 port checks within 20 ps, the largest
+differences 9, 5 and 3 ps at the slow, typical and fast corners (`make
+check-views`); the release's own models had been written from the
+nominal parasitics, and against the design with sign-off's corner
+parasitics the slow one missed 20 ps on 218 checks.
+
+Release 1.1 is to hold the views of all three steppings:
+
+| Stepping | Folder | Source | State |
+|---|---|---|---|
+| A | `build/rmsc/views/` | `make views` | to be built by the release's single run |
+| B | `build/rmsc_b/views/` | `make views-b` | to be built by the release's single run |
+| C | `build/rmsc_c/views/` | `make views-c` | built for run c-2; its slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
 
 ## Documents
 
