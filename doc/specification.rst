@@ -457,10 +457,12 @@ and builds a tree for power. Its plan:
    adds or removes them on the extraction until the mean lies within
    half of the 0.10 ns tolerance.
 9. Clock-pin slew. The first ECO session resizes the leaves again by
-   their extracted load, and the ECO stage then reads every register and
-   SRAM clock pin's slew at the typical corner on that session's
-   extraction (``scripts/clock_slew.tcl``), which must not exceed 120 ps
-   (``C_LEAF_SLEW_LIMIT``).
+   their extracted load, and again after its balancing, and the ECO
+   stage then reads every register and SRAM clock pin's slew at the
+   typical corner on that session's extraction
+   (``scripts/clock_slew.tcl``), which must not exceed 120 ps
+   (``C_LEAF_SLEW_LIMIT``). The forwarded clock's port keeps stepping A's
+   driver (``sg13g2_buf_16``), so that its arcs in the models stay A's.
 
 On the trial placement of stepping C, with the tree stage alone on the
 placement estimate, the builder's tree with its delay buffers spread the
@@ -919,7 +921,14 @@ From placement on stepping C has stages of its own in ``build/rmsc_c/``
 the tree of section 5.4 (``flow/cts_c.tcl``) with hold repair as in
 stepping A, routing as in stepping A, and an ECO stage of five sessions
 (``flow/eco_c.tcl``) whose first session also works on the tree and
-downsizes cells on setup slack. Its constraints are
+downsizes cells on setup slack. The downsizing (``repair_timing
+-recover_power``) keeps the ECO's setup margin of 0.1 ns by a raised
+setup uncertainty while it runs, leaves the port buffers and the port
+registers alone, so that the port arcs stay stepping A's, and is followed
+by a transition and load repair. Each session holds the clock wires it
+keeps FIXED through its detailed route (section 12.3), so that the tree
+balanced on the first session's extraction is the one extracted at the
+end. Its constraints are
 ``constraints/rmsc_c_func.sdc`` and ``constraints/rmsc_c_shift.sdc``:
 stepping A's, with the hold uncertainty and transition limit of
 stepping B.
