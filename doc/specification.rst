@@ -430,10 +430,12 @@ and builds a tree for power. Its plan:
    branches are then padded by ``sg13g2_buf_2`` or delay cells from
    ``CTS_DELAY_CELLS``, never by ``sg13g2_buf_16``.
 5. Leaves. Each leaf buffer is the smallest of ``sg13g2_buf_2``,
-   ``sg13g2_buf_4`` and ``sg13g2_buf_8`` whose load limit covers its
-   net's capacitance (``C_LEAF_LOADS``): 40, 80 and 160 fF, 90% of the
-   load at which the kit's typical Liberty gives 100 ps of output
-   transition. Trunk buffers keep ``sg13g2_buf_8``: sized by the same
+   ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose load
+   limit covers its net's capacitance (``C_LEAF_LOADS``): 33, 66, 133 and
+   266 fF, 75% of the load at which the kit's typical Liberty gives
+   100 ps of output transition. At 90% (runs c-2 and c-3) three clock
+   pins came out at 124 to 134 ps at typical, an SRAM clock pin among them
+   behind a delay cell at the far end of its wire. Trunk buffers keep ``sg13g2_buf_8``: sized by the same
    rule they added 1.3 ns of insertion delay at the slow corner in a
    trial.
 6. Late gates. A gate far from the root hangs below a string of wire

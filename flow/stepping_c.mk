@@ -29,9 +29,11 @@ C_REPAIR_SLEW      := 0.7
 C_CLOCK_BUFFERS    := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Nets between tree buffers on Metal4 and Metal5; leaf nets on the signal layers
 C_CLOCK_LAYERS     := Metal4-Metal5
-# Leaf drivers: the largest load (pF) each may drive, 90% of the load at
-# which the kit's typical Liberty gives 100 ps of output transition
-C_LEAF_LOADS       := sg13g2_buf_2 0.040 sg13g2_buf_4 0.080 sg13g2_buf_8 0.160
+# Leaf drivers: the largest load (pF) each may drive, 75% of the load at
+# which the kit's typical Liberty gives 100 ps of output transition. At
+# 90% an sg13g2_buf_4 on 78 fF left 134 ps at the u_raw1 SRAM clock pin
+# (run c-3), behind a delay cell and at the far end of its wire.
+C_LEAF_LOADS       := sg13g2_buf_2 0.033 sg13g2_buf_4 0.066 sg13g2_buf_8 0.133 sg13g2_buf_16 0.266
 # Driver of a late clock gate, and its delay (ns) at the slow corner with
 # the wire to the gate, for the choice of its source net
 C_GATE_DRIVER       := sg13g2_buf_16
