@@ -60,6 +60,19 @@ balance-t1    2          ECO (1)   +0.017    0.000     0          0 (dr)   41,59
 b-fix-t1      2          ECO (B)   not read  not read  0          0 (dr)   41,591    53.09%
 route-q2-i    2          GDS       +0.089    0.000     0          clean    41,591    53.09%
 b-q2-i        2          GDS (B)   +0.088    0.000     0          clean    41,591    53.09%
+b-fix-t2      2          ECO (B)   +0.088    0.000     0          0 (dr)   41,591    53.09%
+clock-t3      2          ECO (1)   not read  not read  0          0 (dr)   41,591    53.09%
+clock-t4      2          ECO (1)   not read  not read  0          0 (dr)   41,591    53.09%
+clock-t5      2          ECO (2)   not read  not read  0          0 (dr)   41,591    53.09%
+det1          2          tree      not read  not read  0          -        41,591    53.09%
+tree-t1       2          tree (C)  not read  not read  -          -        41,591    53.09%
+tree-t2       2          tree (C)  not read  not read  -          -        41,591    53.09%
+tree-t3       2          tree (C)  not read  not read  -          -        41,591    53.09%
+tree-t4       2          tree (C)  +0.381    0.000     -          -        41,591    53.09%
+tree-t5       2          tree (C)  +0.427    0.000     -          -        41,591    53.09%
+c-1           2          route     stopped   stopped   0          stopped  41,591    53.09%
+c-2           2          GDS (C)   +0.038    0.000     0          clean    41,591    53.09%
+c-3           2          ECO (C)   +0.092    0.000     0          0 (dr)   41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -90,7 +103,18 @@ and b-fix-t1 is stepping B's slow shift-mode session with moved cells put
 back, on b-q2-h's input to that session; route-q2-i is the whole flow with
 both, built in one build folder from empty, and b-q2-i its stepping B ECO,
 each with its whole sign-off and release runs (*Record: Release 1.0*).
-"dr" marks the router's own count.
+b-fix-t2 is stepping B's fast functional session with stepping A's cells
+locked during the repair, on b-q2-i's input; clock-t3 to clock-t5 are ECO
+sessions on route-q2-i's routed database without and with the clock
+wires held fixed; det1 is a clean build of the flow through the tree
+stage, compared with route-q2-i's folder stage by stage (*Record:
+Corrections to Release 1.0*). tree-t1 to tree-t5 are stepping C's tree
+stage on its placed database (figures on the placement estimate, setup
+after the four hold sessions where they ran); c-1 routed tree-t4's tree
+and was stopped; c-2 is stepping C to GDS with its whole sign-off run, and
+c-3 its ECO stage again with the fixes that c-2 called for (figures of its
+first session before routing) (*Record: Stepping C*). "dr" marks the
+router's own count.
 
 2. Records
 ==========
@@ -106,5 +130,7 @@ route-q2-h)* for the closure trials and runs route-q2-f to route-q2-h,
 *Record:
 Stepping B ECO (b-q2-e and b-q2-h)* for stepping B, and *Record: Release
 1.0* for the trials balance-t1 and b-fix-t1 and the whole runs of the
-release. The mutants that the
+release, *Record: Corrections to Release 1.0* for b-fix-t2, clock-t3 to
+clock-t5 and det1, and *Record: Stepping C* for tree-t1 to tree-t5 and
+runs c-1 to c-3. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

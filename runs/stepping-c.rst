@@ -195,3 +195,53 @@ the clock wires they keep FIXED through the detailed route (*Record:
 Corrections to Release 1.0*, section 2), so that the first session's
 balance is what is extracted at the end. Run c-3 repeats the ECO stage
 with these changes on c-2's routed database.
+
+5. Run c-3
+==========
+
+Run c-3 repeats the ECO stage on c-2's routed database with the flow's
+changes of section 4: port buffers and port registers kept out of the
+power recovery, transitions and loads repaired after it, the leaves
+sized again after the balancing, the forwarded clock's port on
+``sg13g2_buf_16``, and the clock wires that a session keeps held FIXED
+through its detailed route. The limits of the leaf table were still 90%
+of the 100 ps load.
+
+The first session gave the same clock figures as c-2's (149 leaves
+resized, 13 delay cells added and 4 chain buffers removed, 2 root delay
+buffers, port registers' mean 2.436 ns on the estimate); 7 buffers were
+resized after the balancing, and the power recovery took the cell area
+from 2,473,865 to 2,467,130 um2 (c-2: to 2,465,256 um2, with the port
+buffers). It routed 470 clock nets again, those whose pins had changed,
+instead of all 1,608, with no router violation. The second session's
+detailed route, on 22 changed cells and no clock net, started with 101
+violations and needed 25 iterations to clear the last 40 (1,965 s). Its
+report lines:
+
+::
+
+    cells added, resized or moved          22
+    clock nets routed again                 0
+    router violations                       0
+    detailed route, seconds              1965
+
+The clock at the slow corner (``scripts/clock_compare.tcl`` on each
+session's database and extraction) no longer moves from session to
+session, but the first session's balancing did not reach the target:
+
+==============================  ============  ============  ===========
+Database                        Registers     Skew          Port mean
+==============================  ============  ============  ===========
+c-3 after the first session     2.358-2.725   0.367 ns      2.441 ns
+c-3 after the third session     2.358-2.725   0.367 ns      2.441 ns
+c-2 final                       2.365-2.788   0.423 ns      2.446 ns
+==============================  ============  ============  ===========
+
+The balancing works on the estimate of the nets it changes, and the
+late registers (the line buffer's capture branches) sit in subtrees
+whose own spread keeps their chain buffers in place. The clock-pin slew
+at typical after the first session was again 0.134 ns on three pins (the
+``u_raw1`` SRAM clock pin's ``sg13g2_buf_4`` drives 78 fF, under the
+80 fF limit, behind a delay cell and at the far end of its wire); the
+leaf table's limits are now 75% of the 100 ps load, with
+``sg13g2_buf_16`` added.

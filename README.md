@@ -60,8 +60,15 @@ Open points and known weaknesses:
   wires when it reads a routed database and then writes some trunk nets
   with segments missing. Steppings A and B route every clock net again in
   each ECO session; stepping C holds the clock wires it keeps FIXED
-  instead, which two trial sessions and run c-3 have used but no signed
-  off run (*rmsc Specification*, section 12.3).
+  instead. In run c-3 that kept the clock unchanged from session to
+  session (skew 0.367 ns after the first and third sessions, against
+  0.423 ns for c-2), but one session's detailed route needed 25
+  iterations to clear its last 40 violations, and no signed-off run has
+  used it (*rmsc Specification*, section 12.3).
+- Stepping C's skew misses 0.30 ns: the first ECO session's balancing
+  works on the estimate of the nets it changes, and the late line-buffer
+  capture branches sit in subtrees whose own spread keeps their chain
+  buffers in place.
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
