@@ -187,6 +187,33 @@ Three of the project's checks and one of sign-off's failed on c-2:
   put ``sg13g2_buf_4`` cells ahead of early sinks after the leaves were
   sized.
 
+The comparison of c-2's models with stepping A's (re-written) models
+found more than the port buffers. With the arcs judged at A's index
+points inside C's range:
+
+======  ====================  ===========================================
+Corner  Arcs over 30 ps       Largest differences on arcs not behind a
+                              downsized port buffer
+======  ====================  ===========================================
+slow    388 of 508            ``out_eol`` 22 ps; ``pix_data`` setup and
+                              hold 134 ps on average, up to 490 ps
+typ     434 of 508            ``pix_data`` 116 ps on average, up to
+                              353 ps
+fast    495 of 508            ``out_eol``, ``out_sof``, ``out_sol`` 70 to
+                              73 ps; ``pix_data`` 120 to 295 ps
+======  ====================  ===========================================
+
+The port registers' mean insertion delay matches A's at the slow corner,
+but C's tree, of ``sg13g2_buf_2`` leaves and ``sg13g2_buf_8`` trunk,
+scales with the corner otherwise than A's ``sg13g2_buf_16`` tree, so at
+the fast corner every port arc moves by about 70 ps. The pixel inputs'
+setup and hold arcs also carry the hold delay cells that C's 60 ps of
+hold uncertainty put on those inputs (stepping B's models differ from
+A's by up to 0.61 ns on ``pix_data[21]`` and ``pix_data[23]`` for the
+same reason). Matching every arc within 30 ps at every corner needs the
+port registers' branches built of the cells A used and the inputs'
+hold delay held to A's; neither is in the flow.
+
 The flow was changed for each: the power recovery leaves the port
 buffers and port registers alone and is followed by a transition and
 load repair; the forwarded clock's port keeps ``sg13g2_buf_16``; the
