@@ -88,9 +88,9 @@ report for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 | Latency | at most 30 clocks | 27 clocks for every pair (bench) | same | 27 clocks (bench) |
 | Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (own) | electrical passes at 0.8 ns | electrical fails: four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
 | Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16 | clocks passes, 16 of 16 | clocks passes, 16 of 16; 3 pins over 120 ps, worst 0.134 ns (own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen | 0.423 ns (sign-off's and own, sinks 2.365 to 2.788 ns) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen | 0.423 ns (sign-off's and own, sinks 2.365 to 2.788 ns); run c-3 0.367 ns after its third ECO session (own) |
 | Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (own) | tree frozen | 2.446 ns, 0.024 ns from A's (own) |
-| Port arcs of the timing models | C: within 30 ps of A's | - | - | 388 of 508 arcs over 30 ps at slow (own) |
+| Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (own) |
 | Workload power, typical corner | C: at most 54.5 mW | 64.20 mW (63.94 mW by class, own: tree 20.47) | not measured | 50.71 mW (50.46 mW by class, own: tree 7.35) |
 | Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen | frozen against A (frozen passes, 5 of 5); 56.05% routed |
 | Global-route overflow | none | 0 at placement in every channel | frozen | 0 at placement (A's placement) |
