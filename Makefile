@@ -37,7 +37,7 @@ all: place
 # Each stage is redone when the content of its inputs changes: its stamp
 # holds a hash of them and is rewritten only when that hash differs
 RTL_FILES        = $(RTL_LIST) $(shell find $(dir $(RTL_LIST)) -type f -name '*.*v*')
-# The constraints source sign-off's helper for the tree's mean arrival
+# The constraints source sign-off's procedures for the tree's mean arrival
 SIGNOFF_SDC      := /opt/signoff/sdc.tcl
 CONSTRAINTS      := $(SDC_FUNC) $(SDC_SHIFT) constraints/rmsc_environment.sdc $(SIGNOFF_SDC)
 COMMON_TCL       := flow/common.tcl $(CONSTRAINTS)

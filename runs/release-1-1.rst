@@ -134,6 +134,6 @@ another memory layout) gave byte-identical global databases. A build
 after the fix repeats itself but does not reproduce route-q2-i, so
 release 1.1's figures of steppings A and B come from a new build. The
 stages' input lists also gained the tie cells, which the floorplan,
-global and stitch stages read, and sign-off's SDC helper, which the
+global and stitch stages read, and sign-off's SDC procedures, which the
 constraints source. Not run: the fixed flow past global placement, and a
 second build through the ECO stage.
