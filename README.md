@@ -48,8 +48,12 @@ stepping A's. c-2 is not signed off: sign-off's electrical check failed
 on four SRAM data inputs, the skew is 0.423 ns against 0.30 ns, the
 timing models' port arcs are not within 30 ps of A's, and three clock
 pins exceed 120 ps of slew at typical (*Record: Stepping C*). The flow
-has a fix for each; run c-3 repeats the ECO stage with them. These misses
-stand in `signoff/pending`.
+now repairs transitions after the power recovery, keeps the port
+buffers, port registers and A's forwarded-clock driver, and sizes the
+leaves to a lower load limit; run c-3 repeated the ECO stage with the
+first of these but had not finished at this commit. The skew, the arcs'
+change with the corner and the pixel inputs' hold delay are not mended.
+These misses stand in `signoff/pending`.
 
 A single `make -j2 signoff` of all three steppings from an empty build
 folder at one commit has not been run.
