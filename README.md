@@ -50,8 +50,8 @@ timing models' port arcs are not within 30 ps of A's, and three clock
 pins exceed 120 ps of slew at typical (*Record: Stepping C*). The flow
 now repairs transitions after the power recovery, keeps the port
 buffers, port registers and A's forwarded-clock driver, and sizes the
-leaves to a lower load limit; run c-3 repeated the ECO stage with the
-first of these but had not finished at this commit. The skew, the arcs'
+leaves to a lower load limit; run c-3 repeated the ECO stage with all
+but the last of these and had not finished at this commit. The skew, the arcs'
 change with the corner and the pixel inputs' hold delay are not mended.
 These misses stand in `signoff/pending`.
 
