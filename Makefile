@@ -21,6 +21,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 YOSYS         := yosys
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF       := signoff
+# Extra flags for the recorded sign-off runs: SIGNOFF_FLAGS=--release makes
+# each of them a release run, in which an open item fails
+SIGNOFF_FLAGS ?=
 KLAYOUT       := klayout
 
 export
@@ -425,7 +428,7 @@ signoff: signoff-a signoff-b signoff-c
 # the scan flush
 signoff-a: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds timing-figures check-floorplan \
            xcheck test-xcheck scan-flush test-scan-flush
-	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
 
 early: $(BUILD_DIR)/placed.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD_DIR)/placed.odb -j $(THREADS)

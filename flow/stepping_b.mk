@@ -223,6 +223,6 @@ test-check-views: $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_CHECK_INPUTS)
 
 # Stepping B's sign-off, against stepping A's final netlist and database
 signoff-b: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).gds
-	$(SIGNOFF) run signoff/$(B_NAME).toml --record -j $(THREADS)
+	$(SIGNOFF) run signoff/$(B_NAME).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
 
 signoff: hold-area-b test-hold-area-b check-views test-check-views

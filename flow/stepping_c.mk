@@ -297,4 +297,4 @@ test-compare-models-c: views scripts/compare_models.py
 
 signoff-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb check-views-c check-clock-c \
            test-check-clock-c compare-models-c test-compare-models-c check-clock-slew-c test-check-clock-slew-c
-	$(SIGNOFF) run signoff/$(C_NAME).toml --record -j $(THREADS)
+	$(SIGNOFF) run signoff/$(C_NAME).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
