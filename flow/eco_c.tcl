@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] clock_wires.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_routed.tcl]
 source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
 
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
@@ -154,6 +155,20 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 
 if {[llength $protected] > 0} {
   unset_dont_touch $protected
+}
+
+# SRAM input nets whose slew at the SRAM pin is over C_MACRO_INPUT_SLEW get
+# a buffer after their driver (flow/macro_inputs.tcl), since the resizer
+# judges them on estimates that read half the routed capacitance. In the
+# slow sessions only, whose corner the SRAMs' limit binds.
+if {$corner eq "slow"} {
+  set macro_buffers [buffer_macro_inputs $::env(C_MACRO_INPUT_SLEW) $::env(C_MACRO_INPUT_BUFFER) \
+    [list $::env(C_MACRO_INPUT_BUFFER) {*}$::env(C_MACRO_STRONG_DRIVERS)]]
+  set line "SRAM input nets over $::env(C_MACRO_INPUT_SLEW) ns: $macro_buffers buffers inserted"
+  utl::info FLW 174 $line
+  set channel [open $eco_report a]
+  puts $channel $line
+  close $channel
 }
 
 if {$corner eq "slow" && $mode eq "func"} {

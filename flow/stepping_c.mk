@@ -34,6 +34,14 @@ C_CLOCK_LAYERS     := Metal4-Metal5
 # 90% an sg13g2_buf_4 on 78 fF left 134 ps at the u_raw1 SRAM clock pin
 # (run c-3), behind a delay cell and at the far end of its wire.
 C_LEAF_LOADS       := sg13g2_buf_2 0.033 sg13g2_buf_4 0.066 sg13g2_buf_8 0.133 sg13g2_buf_16 0.266
+# SRAM input nets: the slew (ns) at the SRAM pin at the slow corner over
+# which an ECO session puts a buffer after the net's driver, half the
+# SRAMs' own limit of 0.595 ns, since routed wires into the SRAM pins read
+# twice the estimate's capacitance (run c-2); the buffer; and the drivers
+# that are left, whose slew is in the wire
+C_MACRO_INPUT_SLEW     := 0.30
+C_MACRO_INPUT_BUFFER   := sg13g2_buf_8
+C_MACRO_STRONG_DRIVERS := sg13g2_buf_16
 # Driver of a late clock gate, and its delay (ns) at the slow corner with
 # the wire to the gate, for the choice of its source net
 C_GATE_DRIVER       := sg13g2_buf_16
@@ -82,7 +90,7 @@ C_PLACED_INPUTS       = flow/place.tcl flow/common.tcl $(C_CONSTRAINTS) $(BUILD_
 C_CTS_INPUTS          = flow/cts_c.tcl flow/clock_plan.tcl flow/clock_balance.tcl flow/clock_routed.tcl flow/hold.tcl flow/corners.tcl \
                         scripts/clock_report.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/placed.odb
 C_ROUTE_INPUTS        = flow/route.tcl flow/corners.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/cts.odb
-C_ECO_INPUTS          = flow/eco_c.tcl flow/clock_plan.tcl flow/clock_balance.tcl flow/clock_routed.tcl \
+C_ECO_INPUTS          = flow/eco_c.tcl flow/macro_inputs.tcl flow/clock_plan.tcl flow/clock_balance.tcl flow/clock_routed.tcl \
                         flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py scripts/clock_slew.tcl flow/corners.tcl \
                         flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/routed.odb
 C_FINISH_INPUTS       = flow/finish.tcl flow/corners.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/eco.odb
@@ -90,6 +98,7 @@ C_FINISH_INPUTS       = flow/finish.tcl flow/corners.tcl flow/common.tcl $(C_CON
 C_CTS_VARIABLES      := $(CTS_VARIABLES) $(C_VARIABLES) C_LEAF_LOADS C_PORT_INSERTION ECO_CLOCK_WINDOW C_GATE_DRIVER \
                         C_GATE_DRIVER_DELAY C_PORT_CLOCK_DRIVER
 C_ECO_VARIABLES      := $(ECO_VARIABLES) $(C_VARIABLES) C_LEAF_LOADS C_LEAF_SLEW_LIMIT C_PORT_INSERTION C_PORT_TOLERANCE \
+                        C_MACRO_INPUT_SLEW C_MACRO_INPUT_BUFFER C_MACRO_STRONG_DRIVERS \
                         C_GATE_DRIVER C_GATE_DRIVER_DELAY C_PORT_CLOCK_DRIVER
 
 $(C_STAMP_DIR)/placed.hash: $(BUILD_DIR)/stitched.odb FORCE
@@ -135,7 +144,9 @@ define c_eco_session
 	$(call c_run,flow/eco_c.tcl,$(2),ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SETUP=$(5) \
 	  ECO_ANTENNAS=$(6) ECO_CLOCK=$(7) ECO_POWER=$(8) C_LEAF_LOADS="$(C_LEAF_LOADS)" \
 	  C_GATE_DRIVER=$(C_GATE_DRIVER) C_GATE_DRIVER_DELAY=$(C_GATE_DRIVER_DELAY) C_PORT_CLOCK_DRIVER=$(C_PORT_CLOCK_DRIVER) \
-	  C_PORT_INSERTION=$(C_PORT_INSERTION) C_PORT_TOLERANCE=$(C_PORT_TOLERANCE))
+	  C_PORT_INSERTION=$(C_PORT_INSERTION) C_PORT_TOLERANCE=$(C_PORT_TOLERANCE) \
+	  C_MACRO_INPUT_SLEW=$(C_MACRO_INPUT_SLEW) C_MACRO_INPUT_BUFFER=$(C_MACRO_INPUT_BUFFER) \
+	  C_MACRO_STRONG_DRIVERS="$(C_MACRO_STRONG_DRIVERS)")
 endef
 
 # The first session resizes the leaves to their extracted load, balances
@@ -217,7 +228,7 @@ $(C_VIEWS_COPIES): $(C_VIEWS_DIR)/%: $(C_FINAL_DIR)/%
 # Checks against stepping A
 # ---------------------------------------------------------------------------
 
-.PHONY: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c signoff-c \
+.PHONY: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c signoff-c checks-c \
         check-clock-slew-c test-check-clock-slew-c
 
 # Clock-pin slew at typical after the first ECO session, judged
@@ -295,6 +306,13 @@ test-compare-models-c: views scripts/compare_models.py
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb check-views-c check-clock-c \
-           test-check-clock-c compare-models-c test-compare-models-c check-clock-slew-c test-check-clock-slew-c
+signoff-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb
 	$(SIGNOFF) run signoff/$(C_NAME).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
+
+# The project's own checks of stepping C's targets. The sign-off run does
+# not wait for them, so that a missed target leaves sign-off's verdict to
+# be read; make signoff needs both.
+checks-c: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c \
+          check-clock-slew-c test-check-clock-slew-c
+
+signoff: checks-c

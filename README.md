@@ -181,7 +181,7 @@ Other targets:
 | `make place` | placed database `build/rmsc/placed.odb` with its reports |
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | clock tree, hold repair by mode and corner, routing, the ECO stage on extracted parasitics, fill and GDS in `build/rmsc/final/` |
-| `make -j2 signoff` | every stepping to GDS, each stepping's recorded `signoff run` (`make signoff-a`, `make signoff-b`, `make signoff-c`), and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
+| `make -j3 -k signoff` | every stepping to GDS, each stepping's recorded `signoff run` (`make signoff-a`, `make signoff-b`, `make signoff-c`), and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
 | `make eco-b`, `make gds-b`, `make signoff-b` | stepping B's ECO on stepping A's final database, its GDS in `build/rmsc_b/final/`, and its sign-off |
 | `make hold-area-b` | area of the hold buffers that stepping B adds, against 8% of the standard-cell area |
 | `make views` | hand-off views of both steppings in `build/rmsc/views/` and `build/rmsc_b/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
@@ -199,8 +199,18 @@ minutes; stepping B's ECO, fill and GDS took 34 minutes, and each recorded
 by side. `build/` is created
 on first use; it may be a link to a cache folder.
 
-`make signoff` is meant to run as `make -j2 signoff`. Every openroad
+`make signoff` is meant to run as `make -j3 -k signoff`. Every openroad
 session and every `signoff run` takes `THREADS` threads (8 by default, in
-`flow/settings.mk`), so two jobs use about 16 threads, which suits a
-machine of 15 or 16 cores. On a smaller machine, `THREADS` is lowered
-(for example `make -j2 signoff THREADS=4`).
+`flow/settings.mk`). Stepping C's stages run beside stepping A's from
+global placement on, and once A's final database exists, A's sign-off,
+B's ECO and C's last stages want to run at once: at `-j2` they queue
+behind each other, which adds about an hour. Three jobs of 8 threads ask
+for more than 15 or 16 cores at those times, which slows them but does not
+change their results, since each job's thread count is fixed. `-k` lets
+the other steppings finish when one stepping's target fails. On a smaller
+machine, `THREADS` is lowered (for example `make -j3 -k signoff
+THREADS=4`). `make -j3 -k signoff SIGNOFF_FLAGS=--release` makes the three
+recorded sign-off runs release runs, in which an open item fails.
+Stepping C's own checks of its targets (`make checks-c`) are not
+prerequisites of its sign-off run, so that a missed target still leaves
+sign-off's verdict to be read; `make signoff` needs both.
