@@ -2,9 +2,9 @@
 .. stepping-c.rst : stepping C, the power-recovery revision
 .. ===========================================================================
 
-=================================================
-Record: Stepping C (tree-t1 to tree-t5, c-1, c-2)
-=================================================
+===============================================================
+Record: Stepping C (tree-t1 to tree-t5, c-1 to c-3, ct-1, ct-2)
+===============================================================
 
 1. Power Baseline
 =================
@@ -272,3 +272,61 @@ at typical after the first session was again 0.134 ns on three pins (the
 80 fF limit, behind a delay cell and at the far end of its wire); the
 leaf table's limits are now 75% of the 100 ps load, with
 ``sg13g2_buf_16`` added.
+
+Run c-3 was stopped in its fifth ECO session, before that session's
+end. It has no final database, no views and no sign-off.
+
+6. SRAM Input Slew (probe of c-2, trials ct-1 and ct-2)
+=======================================================
+
+The transition repair that c-3 runs after the power recovery does not
+mend c-2's electrical failure. A scratch session on c-2's final database
+(slow libraries, the views' slow extraction, C's functional constraints)
+gives the four pins that sign-off reported, and shows why the resizer
+left them:
+
+=============================  ===========  ==========  ================
+Pin                            Extraction   Estimate    Driver
+=============================  ===========  ==========  ================
+``u_raw5/u_macro/A_DIN[1]``    0.731 ns     0.387 ns    ``sg13g2_buf_1``
+``u_raw5/u_macro/A_DIN[0]``    0.651 ns     0.392 ns    delay cell
+``u_raw3/u_macro/A_DIN[8]``    0.625 ns     0.340 ns    ``sg13g2_buf_2``
+``u_coef0/u_macro/A_DIN[53]``  0.613 ns     0.383 ns    ``sg13g2_buf_1``
+=============================  ===========  ==========  ================
+
+The estimate is ``estimate_parasitics -placement``, on which the resizer
+works; it gives the net into ``A_DIN[1]`` 0.040 pF of wire where the
+extraction gives 0.082 pF. ``repair_design`` with the ECO's settings
+(0.7 ns, 20% margins) run in that session on the extraction left all four
+pins as they were. Of the 2,551 SRAM input pins, 43 are over 0.30 ns on
+the extraction and 30 on the estimate; none of the estimates is over
+0.45 ns.
+
+The slow ECO sessions therefore end their repairs with
+``flow/macro_inputs.tcl``: each SRAM input pin over 0.30 ns (half the
+SRAMs' own 0.595 ns limit) gets an ``sg13g2_buf_8`` after its net's
+driver, at the driver's place. The driver is kept, so the path only gains
+delay, since the hold repair has run before and the last session has no
+fast session after it. A driver that is an ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` already is left, with a warning.
+
+- On c-2's final database (scratch session, no routing) the procedure
+  buffered 41 nets and left one, driven by an ``sg13g2_buf_8`` at
+  0.360 ns. On the estimate the four pins then read 0.074, 0.072, 0.113
+  and 0.077 ns.
+- Trial ct-2: c-2's third ECO session (shift mode, slow corner, on c-2's
+  second session's database and extraction) with the procedure buffered
+  81 nets and left four, driven by ``sg13g2_buf_8`` at 0.325 to
+  0.340 ns; the incremental global route accepted them. It was stopped
+  in its detailed route, so its routed slews were not read.
+- Trial ct-1: C's tree stage (``make cts-c``, 6 threads) on c-2's placed
+  database, with the tree stage's scripts as they stand in this record's
+  commit, ran through in 3 min
+  53 s. It made the late gates' drivers by ``insert_buffer`` (4 drivers)
+  and gave, on the estimate at the slow corner, registers from 2.393 to
+  2.654 ns (skew 0.261 ns), port registers' mean 2.500 ns, and the
+  worst SRAM clock-pin slew 0.139 ns (``u_raw5``), with hold met in both
+  modes at both corners (worst +0.050 ns).
+
+Whether the buffering clears sign-off's electrical check is read in the
+release build (section 7).
