@@ -927,7 +927,13 @@ downsizes cells on setup slack. The downsizing (``repair_timing
 -recover_power``) keeps the ECO's setup margin of 0.1 ns by a raised
 setup uncertainty while it runs, leaves the port buffers and the port
 registers alone, so that the port arcs stay stepping A's, and is followed
-by a transition and load repair. Each session holds the clock wires it
+by a transition and load repair. The resizer judges slew on placement
+estimates, which give the wires into the SRAMs' input pins about half
+their routed capacitance, so each slow-corner session ends its repairs by
+reading every SRAM input pin's slew on the extraction and putting an
+``sg13g2_buf_8`` after the driver of each net over 0.30 ns, half the
+SRAMs' own 0.595 ns limit (``flow/macro_inputs.tcl``); the driver is
+kept, so the path only gains delay. Each session holds the clock wires it
 keeps FIXED through its detailed route (section 12.3), so that the tree
 balanced on the first session's extraction is the one extracted at the
 end. Its constraints are
