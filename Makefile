@@ -21,9 +21,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 YOSYS         := yosys
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF       := signoff
-# Extra flags for the recorded sign-off runs: SIGNOFF_FLAGS=--release makes
-# each of them a release run, in which an open item fails
-SIGNOFF_FLAGS ?=
 KLAYOUT       := klayout
 
 export
@@ -428,7 +425,18 @@ signoff: signoff-a signoff-b signoff-c
 # the scan flush
 signoff-a: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds timing-figures check-floorplan \
            xcheck test-xcheck scan-flush test-scan-flush
-	$(SIGNOFF) run signoff/$(TOP).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(THREADS)
+
+# Release runs. signoff run --release compares its figures with the
+# recorded run's in runs/signoff.csv and may not record itself, so it runs
+# after make signoff, in a folder of its own, and an open item fails it.
+RELEASE_DIR := build/signoff-release
+
+.PHONY: release release-a
+release: release-a
+
+release-a: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds
+	$(SIGNOFF) run signoff/$(TOP).toml --release -j $(THREADS) --out $(RELEASE_DIR)/$(TOP)
 
 early: $(BUILD_DIR)/placed.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD_DIR)/placed.odb -j $(THREADS)

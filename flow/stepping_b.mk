@@ -223,6 +223,12 @@ test-check-views: $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_CHECK_INPUTS)
 
 # Stepping B's sign-off, against stepping A's final netlist and database
 signoff-b: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).gds
-	$(SIGNOFF) run signoff/$(B_NAME).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(B_NAME).toml --record -j $(THREADS)
+
+# Stepping B's release run, after its recorded sign-off
+.PHONY: release-b
+release: release-b
+release-b: $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).gds
+	$(SIGNOFF) run signoff/$(B_NAME).toml --release -j $(THREADS) --out $(RELEASE_DIR)/$(B_NAME)
 
 signoff: hold-area-b test-hold-area-b check-views test-check-views

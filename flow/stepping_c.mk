@@ -307,7 +307,13 @@ test-compare-models-c: views scripts/compare_models.py
 # ---------------------------------------------------------------------------
 
 signoff-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb
-	$(SIGNOFF) run signoff/$(C_NAME).toml --record $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(C_NAME).toml --record -j $(THREADS)
+
+# Stepping C's release run, after its recorded sign-off
+.PHONY: release-c
+release: release-c
+release-c: $(C_FINAL_DIR)/$(TOP).odb $(C_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).odb
+	$(SIGNOFF) run signoff/$(C_NAME).toml --release -j $(THREADS) --out $(RELEASE_DIR)/$(C_NAME)
 
 # The project's own checks of stepping C's targets. The sign-off run does
 # not wait for them, so that a missed target leaves sign-off's verdict to

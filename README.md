@@ -182,6 +182,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | clock tree, hold repair by mode and corner, routing, the ECO stage on extracted parasitics, fill and GDS in `build/rmsc/final/` |
 | `make -j3 -k signoff` | every stepping to GDS, each stepping's recorded `signoff run` (`make signoff-a`, `make signoff-b`, `make signoff-c`), and the project's own checks (timing figures, floorplan and scan check, four-state check, scan flush, hold-buffer area, view checks) |
+| `make -j2 release` | `signoff run --release` of each stepping, after `make signoff`, in `build/signoff-release/` |
 | `make eco-b`, `make gds-b`, `make signoff-b` | stepping B's ECO on stepping A's final database, its GDS in `build/rmsc_b/final/`, and its sign-off |
 | `make hold-area-b` | area of the hold buffers that stepping B adds, against 8% of the standard-cell area |
 | `make views` | hand-off views of both steppings in `build/rmsc/views/` and `build/rmsc_b/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
@@ -209,8 +210,10 @@ for more than 15 or 16 cores at those times, which slows them but does not
 change their results, since each job's thread count is fixed. `-k` lets
 the other steppings finish when one stepping's target fails. On a smaller
 machine, `THREADS` is lowered (for example `make -j3 -k signoff
-THREADS=4`). `make -j3 -k signoff SIGNOFF_FLAGS=--release` makes the three
-recorded sign-off runs release runs, in which an open item fails.
+THREADS=4`). `make -j2 release` then runs `signoff run --release` for
+each stepping in `build/signoff-release/`: a release run compares its
+figures with the recorded run's in `runs/signoff.csv`, so it cannot
+record itself, and an open item fails it.
 Stepping C's own checks of its targets (`make checks-c`) are not
 prerequisites of its sign-off run, so that a missed target still leaves
 sign-off's verdict to be read; `make signoff` needs both.
