@@ -13,6 +13,28 @@ source [file join [file dirname [info script]] clock_routed.tcl]
 source [file join [file dirname [info script]] clock_plan.tcl]
 source [file join [file dirname [info script]] macro_inputs.tcl]
 
+# Destroys the wires of those fixed clock nets whose pins changed since
+# the given pins were read (an antenna diode added by repair_antennas), so
+# that the next detailed route connects them afresh, and returns the nets
+# that stay fixed. In release build rel11 a diode on clknet_leaf_1_clk
+# stopped stepping C's last ECO session at release_clock_wires.
+proc unfix_changed_clock_wires {nets pins_before} {
+  set pins_now [clock_net_pins]
+  set kept {}
+  set rerouted 0
+  foreach net $nets {
+    set name [$net getName]
+    if {[dict get $pins_now $name] eq [dict get $pins_before $name]} {
+      lappend kept $net
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 138 "$rerouted fixed clock nets gained pins and are routed again"
+  return $kept
+}
+
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
 set input   $::env(ECO_INPUT)
@@ -260,6 +282,9 @@ set antenna_nets [check_antennas]
 if {$::env(ECO_ANTENNAS)} {
   for {set round 1} {$antenna_nets > 0 && $round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    set fixed_count [llength $fixed_clock_nets]
+    set fixed_clock_nets [unfix_changed_clock_wires $fixed_clock_nets $clock_pins_before]
+    incr rerouted_clock_nets [expr {$fixed_count - [llength $fixed_clock_nets]}]
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     set antenna_nets [check_antennas]
   }
