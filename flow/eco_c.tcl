@@ -27,7 +27,11 @@ proc unfix_changed_clock_wires {nets pins_before} {
     if {[dict get $pins_now $name] eq [dict get $pins_before $name]} {
       lappend kept $net
     } else {
-      odb::dbWire_destroy [$net getWire]
+      # The antenna repair may have taken the wire off already
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
       incr rerouted
     }
   }

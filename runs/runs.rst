@@ -73,6 +73,11 @@ tree-t5       2          tree (C)  +0.427    0.000     -          -        41,59
 c-1           2          route     stopped   stopped   0          stopped  41,591    53.09%
 c-2           2          GDS (C)   +0.038    0.000     0          clean    41,591    53.09%
 c-3           2          ECO (C)   +0.092    0.000     0          0 (dr)   41,591    53.09%
+ct-1          2          tree (C)  +0.459    0.000     -          -        41,591    53.09%
+ct-2          2          ECO (C)   not read  not read  0          stopped  41,591    53.09%
+rel11-a       2          GDS       +0.120    0.000     0          clean    41,591    53.09%
+rel11-b       2          GDS (B)   +0.114    0.000     0          clean    41,591    53.09%
+rel11-c       2          GDS (C)   @WNS@    @TNS@     0          @DRC@    41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -113,8 +118,13 @@ stage on its placed database (figures on the placement estimate, setup
 after the four hold sessions where they ran); c-1 routed tree-t4's tree
 and was stopped; c-2 is stepping C to GDS with its whole sign-off run, and
 c-3 its ECO stage again with the fixes that c-2 called for (figures of its
-first session before routing) (*Record: Stepping C*). "dr" marks the
-router's own count.
+first session before routing) (*Record: Stepping C*). ct-1 is stepping
+C's tree stage on c-2's placed database and ct-2 c-2's third ECO session
+with the SRAM input buffering, stopped in its detailed route (*Record:
+Stepping C*, section 6). rel11-a, rel11-b and rel11-c are steppings A, B
+and C of the release 1.1 build, from an empty build folder, each with its
+whole recorded sign-off run (*Record: Release 1.1 Build (rel11)*). "dr"
+marks the router's own count.
 
 2. Records
 ==========
@@ -131,6 +141,7 @@ route-q2-h)* for the closure trials and runs route-q2-f to route-q2-h,
 Stepping B ECO (b-q2-e and b-q2-h)* for stepping B, and *Record: Release
 1.0* for the trials balance-t1 and b-fix-t1 and the whole runs of the
 release, *Record: Corrections to Release 1.0* for b-fix-t2, clock-t3 to
-clock-t5 and det1, and *Record: Stepping C* for tree-t1 to tree-t5 and
-runs c-1 to c-3. The mutants that the
+clock-t5 and det1, *Record: Stepping C* for tree-t1 to tree-t5, runs
+c-1 to c-3 and trials ct-1 and ct-2, and *Record: Release 1.1 Build
+(rel11)* for the release 1.1 build. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

@@ -15,21 +15,27 @@ stepping B's margins, that drops into A's place on the chip.
 
 ![Routed block](runs/routed_layout.png)
 
-The picture shows the routed block of run route-q2-i: the SRAM stacks on
-the west and east sides, each macro's pins facing south into its own
-channel with its capture registers under the pins, and the logic in the
-centre column.
+The picture shows the routed block of stepping A from build rel11: the
+SRAM stacks on the west and east sides, each macro's pins facing south
+into its own channel with its capture registers under the pins, and the
+logic in the centre column.
 
 ## Status
 
-Release 1.0 is signed off: stepping A by run route-q2-i and stepping B by
-run b-q2-i each gave **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks;
-`signoff/rmsc_b.toml`, 30 checks) and passed `signoff run --release`
-(*Record: Release 1.0*).
+Release 1.1 was built by build rel11 (*Record: Release 1.1 Build
+(rel11)*): `make -k -j3 signoff` from an empty build folder at commit
+b2b39e2, with stepping C's last ECO session run again at commit 91c2926
+after it stopped.
 
-Release 1.1 adds stepping C and is not signed off. Its flow differs from
-1.0 in ways that change the databases of steppings A and B, so neither
-has been rebuilt or signed off again at this commit:
+- Stepping A: **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks), recorded
+  in `runs/signoff.csv`, and `signoff run --release` passed.
+- Stepping B: **SIGNOFF PASS** (`signoff/rmsc_b.toml`, 30 checks),
+  recorded, and `signoff run --release` passed (31 checks).
+- Stepping C: @C_VERDICT@
+
+Release 1.0 (stepping A by run route-q2-i, stepping B by run b-q2-i, both
+SIGNOFF PASS and released) is replaced by release 1.1 for A and B: their
+flow changed in three ways that change their databases.
 
 - Global placement made five tie cells in an order set by memory
   addresses, so two builds of one commit differed from detailed routing
@@ -39,103 +45,81 @@ has been rebuilt or signed off again at this commit:
 - The hand-off timing models are written from each corner's parasitics
   (the slow and fast models had been written from the nominal ones).
 
-Stepping C was built by run c-2 from route-q2-i's stitched database
-through GDS. Its workload power is 50.46 mW by the project's breakdown
-(sign-off's per-instance table: 50.71 mW) against the goal of 54.5 mW
-(stepping A: 63.94 mW), with the clock tree down from 20.47 to 7.35 mW,
-and the port registers' mean insertion delay is within 0.024 ns of
-stepping A's. c-2 is not signed off: sign-off's electrical check failed
-on four SRAM data inputs, the skew is 0.423 ns against 0.30 ns, the
-timing models' port arcs are not within 30 ps of A's, and three clock
-pins exceed 120 ps of slew at typical (*Record: Stepping C*). The flow
-now repairs transitions after the power recovery, keeps the port
-buffers, port registers and A's forwarded-clock driver, and sizes the
-leaves to a lower load limit; run c-3 repeated the ECO stage with all
-but the last of these and had not finished at this commit. The skew, the arcs'
-change with the corner and the pixel inputs' hold delay are not mended.
-These misses stand in `signoff/pending`.
+The build did not run as one make from start to end: each recorded
+sign-off stopped at once, because the release flag cannot be given to a
+recorded run (commit 931f1d9 makes the release runs targets of their
+own), and stepping C's last ECO session stopped on an antenna diode added
+to a clock net whose wire it held fixed (commit 91c2926 routes such nets
+again). The sign-off runs were started by hand with their targets'
+commands on the build's databases, and C's last session was run again
+from the build's fourth-session database. The commits after b2b39e2
+change no input of a stage of stepping A or B.
 
-A single `make -j2 signoff` of all three steppings from an empty build
-folder at one commit has not been run.
+@C_STATUS@
 
 Open points and known weaknesses:
 
+@C_WEAK@
 - The detailed router drops the non-default rule of the clock trunk's
   wires when it reads a routed database and then writes some trunk nets
   with segments missing. Steppings A and B route every clock net again in
   each ECO session; stepping C holds the clock wires it keeps FIXED
-  instead. In run c-3 that kept the clock unchanged from session to
-  session (skew 0.367 ns after the first and third sessions, against
-  0.423 ns for c-2), but one session's detailed route needed 25
-  iterations to clear its last 40 violations, and no signed-off run has
-  used it (*rmsc Specification*, section 12.3).
-- Stepping C's skew misses 0.30 ns: the first ECO session's balancing
-  works on the estimate of the nets it changes, and the late line-buffer
-  capture branches sit in subtrees whose own spread keeps their chain
-  buffers in place.
+  instead (*rmsc Specification*, section 12.3).
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: stepping A from run route-q2-i, stepping B from run
-b-q2-i (its ECO on route-q2-i's final database), stepping C from run c-2
-(from route-q2-i's stitched database). Figures marked (own) are the
-project's checks (`make timing-figures` for A and B, `make check-clock-c`,
-`make compare-models-c`, `make power-breakdown` and the ECO stage's slew
-report for C); the others are sign-off's, recorded in `runs/signoff.csv`.
+Figures and runs: every figure is from build rel11 (commit b2b39e2;
+stepping C's last ECO session and everything after it at 91c2926).
+Figures marked (own) are the project's checks (`make timing-figures` for
+A, `make hold-area-b` for B, `make check-clock-c`, `make
+compare-models-c`, `make power-breakdown` and the ECO stage's slew report
+for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (route-q2-i) | Stepping B (b-q2-i) | Stepping C (c-2) |
+| Target | Requirement | Stepping A | Stepping B | Stepping C |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | FAIL: electrical; 29 checks passed |
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.0886 ns | +0.0879 ns | +0.0381 ns |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.170 / +0.109 / +0.030 ns, shift +0.238 / +0.127 / +0.048 ns at slow / typical / fast | func +0.206 / +0.118 / +0.046 ns, shift +0.216 / +0.124 / +0.046 ns | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns |
-| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | same RTL and netlist | 206.02 Mpixel/s (bench) |
-| Latency | at most 30 clocks | 27 clocks for every pair (bench) | same | 27 clocks (bench) |
-| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns, worst 0.799 ns (own) | electrical passes at 0.8 ns | electrical fails: four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16 | clocks passes, 16 of 16 | clocks passes, 16 of 16; 3 pins over 120 ps, worst 0.134 ns (own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.253 ns (sign-off's figure; own clock report 0.253 ns, sinks 2.382 to 2.636 ns); 0.172 ns typical, 0.157 ns fast (own) | 0.252 ns (sign-off's figure); tree frozen | 0.423 ns (sign-off's and own, sinks 2.365 to 2.788 ns); run c-3 0.367 ns after its third ECO session (own) |
-| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (own) | tree frozen | 2.446 ns, 0.024 ns from A's (own) |
-| Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (own) |
-| Workload power, typical corner | C: at most 54.5 mW | 64.20 mW (63.94 mW by class, own: tree 20.47) | not measured | 50.71 mW (50.46 mW by class, own: tree 7.35) |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen | frozen against A (frozen passes, 5 of 5); 56.05% routed |
-| Global-route overflow | none | 0 at placement in every channel | frozen | 0 at placement (A's placement) |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | clean |
-| Static IR drop per rail | 2% of the block's 3% | 0.126% | 0.126% | 0.096% |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; 105 of 21,443 points rest on random runs | rtl passes, 7 of 7; equiv with A passes | rtl passes, 7 of 7; equiv passes |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 43 added, 0 resized, 0 moved: 0.083%; hold buffers 693.10 um2, 0.073% of cell area (own) | - |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | @C_SIGNOFF@ |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1201 ns | +0.1142 ns | @C_SETUP@ |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.168 / +0.107 / +0.032 ns, shift +0.231 / +0.121 / +0.049 ns at slow / typical / fast | func +0.209 / +0.117 / +0.051 ns, shift +0.230 / +0.117 / +0.051 ns | @C_HOLD@ |
+| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | @C_BENCH@ |
+| Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | @C_LAT@ |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 1 net over 0.8 ns at slow, 0.807 ns (own) | electrical passes at 0.8 ns, worst 0.7925 ns | @C_ELEC@ |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | @C_SLEW@ |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | @C_SKEW@ |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | @A_PORT@ (own) | tree frozen | @C_PORT@ |
+| Port arcs of the timing models | C: within 30 ps of A's | - | - | @C_ARCS@ |
+| Workload power, typical corner | C: at most 54.5 mW | 64.19 mW (63.94 mW by class, own: tree 20.46) | 64.21 mW | @C_POWER@ |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen; 57.54% routed | @C_OUTLINE@ |
+| Global-route overflow | none | 0 | frozen | 0 (A's placement stage) |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | @C_DRC@ |
+| Static IR drop per rail | 2% of the block's 3% | 0.125% | 0.125% | @C_IR@ |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; 104 of 21,443 points rest on random runs | rtl passes; equiv with A passes | @C_RTL@ |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 61 added, 0 resized, 0 moved: 0.118%; hold buffers 987.03 um2, 0.103% of cell area (own) | - |
 | Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - | same synthesis |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | - | bench 14 of 14, coverage and mutants pass |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14 | @C_TB@ |
 | Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - | not compared |
-| SRAM read slack, slow corner | positive | +1.016 (`u_coef1`) to +2.047 ns (own) | - | setup passes (sign-off) |
+| SRAM read slack, slow corner | positive | +1.020 (`u_coef1`) to +2.054 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
-Release 1.0 is stepping A from run route-q2-i and stepping B from run
-b-q2-i: SIGNOFF PASS of `signoff/rmsc.toml` and `signoff/rmsc_b.toml`,
-both recorded in `runs/signoff.csv`, and `signoff run --release` passed on
-both. The flow's inputs are those of commit 0e1f118; the commits after it
-change records, documents and the file names of two failure tests'
-reports (hold-area and view checks), which were run again on the release's
-databases.
+Release 1.1 is steppings A and B from build rel11; @C_RELEASE@
 
 `make views` builds, for each stepping, the GDS, the LEF abstract,
 Liberty models of the functional mode at the slow, typical and fast
 corners (each written in a session with that corner alone, from that
 corner's parasitics), the netlist, SPEF at each corner and the SDC of
-each mode (*rmsc Integration Notes*, section 8). Re-written on the
-release databases of route-q2-i (A) and b-q2-i (B), every model agrees
-with the full design on 227 of 227 port checks within 20 ps, the largest
-differences 9, 5 and 3 ps at the slow, typical and fast corners (`make
-check-views`); the release's own models had been written from the
-nominal parasitics, and against the design with sign-off's corner
-parasitics the slow one missed 20 ps on 218 checks.
+each mode (*rmsc Integration Notes*, section 8). `make check-views`
+compares each model with the full design at its corner within 20 ps.
+The release 1.0 models had been written from the nominal parasitics;
+against the design with sign-off's corner parasitics the slow one missed
+20 ps on 218 checks.
 
-Release 1.1 is to hold the views of all three steppings:
+Release 1.1 holds the views of all three steppings:
 
-| Stepping | Folder | Source | State |
+| Stepping | Folder | Source | State (build rel11) |
 |---|---|---|---|
-| A | `build/rmsc/views/` | `make views` | to be built by the release's single run |
-| B | `build/rmsc_b/views/` | `make views-b` | to be built by the release's single run |
-| C | `build/rmsc_c/views/` | `make views-c` | built for run c-2; its slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
+| A | `build/rmsc/views/` | `make views` | @VIEWS_A@ |
+| B | `build/rmsc_b/views/` | `make views-b` | @VIEWS_B@ |
+| C | `build/rmsc_c/views/` | `make views-c` | @VIEWS_C@ |
 
 ## Documents
 
