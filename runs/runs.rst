@@ -77,7 +77,7 @@ ct-1          2          tree (C)  +0.459    0.000     -          -        41,59
 ct-2          2          ECO (C)   not read  not read  0          stopped  41,591    53.09%
 rel11-a       2          GDS       +0.120    0.000     0          clean    41,591    53.09%
 rel11-b       2          GDS (B)   +0.114    0.000     0          clean    41,591    53.09%
-rel11-c       2          GDS (C)   @WNS@    @TNS@     0          @DRC@    41,591    53.09%
+rel11-c       2          ECO (C)   stopped   stopped   0          stopped  41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -122,8 +122,9 @@ first session before routing) (*Record: Stepping C*). ct-1 is stepping
 C's tree stage on c-2's placed database and ct-2 c-2's third ECO session
 with the SRAM input buffering, stopped in its detailed route (*Record:
 Stepping C*, section 6). rel11-a, rel11-b and rel11-c are steppings A, B
-and C of the release 1.1 build, from an empty build folder, each with its
-whole recorded sign-off run (*Record: Release 1.1 Build (rel11)*). "dr"
+and C of the release 1.1 build, from an empty build folder; A and B each
+with its whole recorded sign-off and release runs, C stopped in its last
+ECO session (*Record: Release 1.1 Build (rel11)*). "dr"
 marks the router's own count.
 
 2. Records

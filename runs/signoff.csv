@@ -1,35 +1,35 @@
 name,figure,value
 rmsc,bench_latency_cycles,27
 rmsc,bench_mpixel_per_s,206.02
-rmsc,cell_area_um2,953456
+rmsc,cell_area_um2,953554
 rmsc,core_area_um2,4.40234e+06
 rmsc,die_area_um2,4.49568e+06
 rmsc,excepted_endpoints,40
 rmsc,exceptions,10
-rmsc,hold_slack_ns,0.030004
+rmsc,hold_slack_ns,0.032018
 rmsc,max_delays_ns,49.708
 rmsc,period_ns,9.708
-rmsc,power_mw,64.1992
-rmsc,setup_slack_ns,0.088645
+rmsc,power_mw,64.1945
+rmsc,setup_slack_ns,0.120092
 rmsc,synth_cells,41591
 rmsc,timed_endpoints,26210
 rmsc,wire_length_um,3.44477e+06
 rmsc_b,bench_latency_cycles,27
 rmsc_b,bench_mpixel_per_s,206.02
-rmsc_b,cell_area_um2,954149
+rmsc_b,cell_area_um2,954541
 rmsc_b,core_area_um2,4.40234e+06
 rmsc_b,die_area_um2,4.49568e+06
-rmsc_b,eco_cells_pct,0.0828548
+rmsc_b,eco_cells_pct,0.117518
 rmsc_b,excepted_endpoints,40
 rmsc_b,exceptions,10
-rmsc_b,hold_slack_ns,0.046459
+rmsc_b,hold_slack_ns,0.050639
 rmsc_b,max_delays_ns,49.708
 rmsc_b,period_ns,9.708
-rmsc_b,power_mw,64.2119
-rmsc_b,setup_slack_ns,0.087891
-rmsc_b,synth_cells,51844
+rmsc_b,power_mw,64.2135
+rmsc_b,setup_slack_ns,0.114245
+rmsc_b,synth_cells,51848
 rmsc_b,timed_endpoints,26210
-rmsc_b,wire_length_um,3.44503e+06
+rmsc_b,wire_length_um,3.44562e+06
 rmsc_c,bench_latency_cycles,27
 rmsc_c,bench_mpixel_per_s,206.02
 rmsc_c,cell_area_um2,889014

@@ -328,5 +328,6 @@ fast session after it. A driver that is an ``sg13g2_buf_8`` or
   worst SRAM clock-pin slew 0.139 ns (``u_raw5``), with hold met in both
   modes at both corners (worst +0.050 ns).
 
-Whether the buffering clears sign-off's electrical check is read in the
-release build (section 7).
+Whether the buffering clears sign-off's electrical check was not read:
+build rel11 buffered 33 nets in its first ECO session but did not reach a
+final database of C (*Record: Release 1.1 Build (rel11)*, section 3).

@@ -24,14 +24,13 @@ logic in the centre column.
 
 Release 1.1 was built by build rel11 (*Record: Release 1.1 Build
 (rel11)*): `make -k -j3 signoff` from an empty build folder at commit
-b2b39e2, with stepping C's last ECO session run again at commit 91c2926
-after it stopped.
+b2b39e2.
 
 - Stepping A: **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks), recorded
   in `runs/signoff.csv`, and `signoff run --release` passed.
 - Stepping B: **SIGNOFF PASS** (`signoff/rmsc_b.toml`, 30 checks),
   recorded, and `signoff run --release` passed (31 checks).
-- Stepping C: @C_VERDICT@
+- Stepping C: not signed off. In build rel11 its last ECO session stopped three times on clock wires that the antenna repair changed (*Record: Release 1.1 Build (rel11)*, section 3), so rel11 has no final database of C. C's last sign-off is run c-2's: SIGNOFF FAIL on electrical, 29 checks passed.
 
 Release 1.0 (stepping A by run route-q2-i, stepping B by run b-q2-i, both
 SIGNOFF PASS and released) is replaced by release 1.1 for A and B: their
@@ -49,17 +48,36 @@ The build did not run as one make from start to end: each recorded
 sign-off stopped at once, because the release flag cannot be given to a
 recorded run (commit 931f1d9 makes the release runs targets of their
 own), and stepping C's last ECO session stopped on an antenna diode added
-to a clock net whose wire it held fixed (commit 91c2926 routes such nets
-again). The sign-off runs were started by hand with their targets'
-commands on the build's databases, and C's last session was run again
-from the build's fourth-session database. The commits after b2b39e2
+to a clock net whose wire it held fixed. The sign-off runs were started
+by hand with their targets' commands on the build's databases. C's last
+session was run again twice from the build's fourth-session database,
+with commits 91c2926 and d3ea19b, and stopped both times. The commits after b2b39e2
 change no input of a stage of stepping A or B.
 
-@C_STATUS@
+Stepping C's figures below are run c-2's (from route-q2-i's stitched
+database through GDS, *Record: Stepping C*) unless rel11 is named. c-2's
+workload power is 50.46 mW by the project's breakdown (sign-off: 50.71 mW)
+against the goal of 54.5 mW (stepping A in rel11: 63.94 mW), with the
+clock tree down from 20.46 to 7.35 mW, and its port registers' mean
+insertion delay is within 0.024 ns of stepping A's. It misses sign-off's
+electrical check (four SRAM data inputs over the SRAMs' 0.595 ns slew
+limit), the 0.30 ns skew target, the 30 ps port-arc target and the
+120 ps clock-pin slew target. The flow now buffers SRAM input nets by
+their extracted slew (rel11's first ECO session buffered 33), but in
+rel11 the clock-pin slew after the first session still missed on two
+pins (0.144 ns). These misses stand in `signoff/pending`.
 
 Open points and known weaknesses:
 
-@C_WEAK@
+- Stepping C's last ECO session does not finish: the antenna repair
+  changes the wires of clock nets that the session holds fixed. Commits
+  91c2926 and d3ea19b route again the nets that gain a diode; the third
+  try then stopped in `release_clock_wires` on a fixed net whose wire the
+  repair had taken off without giving it a pin.
+- Stepping C's skew misses 0.30 ns: the first ECO session's balancing
+  works on the estimate of the nets it changes, and the late line-buffer
+  capture branches sit in subtrees whose own spread keeps their chain
+  buffers in place.
 - The detailed router drops the non-default rule of the clock trunk's
   wires when it reads a routed database and then writes some trunk nets
   with segments missing. Steppings A and B route every clock net again in
@@ -68,40 +86,40 @@ Open points and known weaknesses:
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: every figure is from build rel11 (commit b2b39e2;
-stepping C's last ECO session and everything after it at 91c2926).
+Figures and runs: steppings A and B from build rel11 (commit b2b39e2),
+stepping C from run c-2 unless rel11 is named.
 Figures marked (own) are the project's checks (`make timing-figures` for
 A, `make hold-area-b` for B, `make check-clock-c`, `make
 compare-models-c`, `make power-breakdown` and the ECO stage's slew report
 for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A | Stepping B | Stepping C |
+| Target | Requirement | Stepping A (rel11) | Stepping B (rel11) | Stepping C (c-2, rel11 where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | @C_SIGNOFF@ |
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1201 ns | +0.1142 ns | @C_SETUP@ |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.168 / +0.107 / +0.032 ns, shift +0.231 / +0.121 / +0.049 ns at slow / typical / fast | func +0.209 / +0.117 / +0.051 ns, shift +0.230 / +0.117 / +0.051 ns | @C_HOLD@ |
-| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | @C_BENCH@ |
-| Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | @C_LAT@ |
-| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 1 net over 0.8 ns at slow, 0.807 ns (own) | electrical passes at 0.8 ns, worst 0.7925 ns | @C_ELEC@ |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | @C_SLEW@ |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | @C_SKEW@ |
-| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | @A_PORT@ (own) | tree frozen | @C_PORT@ |
-| Port arcs of the timing models | C: within 30 ps of A's | - | - | @C_ARCS@ |
-| Workload power, typical corner | C: at most 54.5 mW | 64.19 mW (63.94 mW by class, own: tree 20.46) | 64.21 mW | @C_POWER@ |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen; 57.54% routed | @C_OUTLINE@ |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | c-2: FAIL: electrical; 29 checks passed. rel11: no final database |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1201 ns | +0.1142 ns | +0.0381 ns (c-2) |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.168 / +0.107 / +0.032 ns, shift +0.231 / +0.121 / +0.049 ns at slow / typical / fast | func +0.209 / +0.117 / +0.051 ns, shift +0.230 / +0.117 / +0.051 ns | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
+| Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
+| Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | 27 clocks (bench, c-2) |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 1 net over 0.8 ns at slow, 0.807 ns (own) | electrical passes at 0.8 ns, worst 0.7925 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); 2 pins, worst 0.144 ns (rel11, own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session (own) |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); rel11 first session 2.457 ns on the estimate |
+| Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
+| Workload power, typical corner | C: at most 54.5 mW | 64.19 mW (63.94 mW by class, own: tree 20.46) | 64.21 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen; 57.54% routed | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
 | Global-route overflow | none | 0 | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | @C_DRC@ |
-| Static IR drop per rail | 2% of the block's 3% | 0.125% | 0.125% | @C_IR@ |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; 104 of 21,443 points rest on random runs | rtl passes; equiv with A passes | @C_RTL@ |
+| DRC, LVS, antennas | clean, no waiver | clean | clean | clean (c-2) |
+| Static IR drop per rail | 2% of the block's 3% | 0.125% | 0.125% | 0.096% (c-2) |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; 104 of 21,443 points rest on random runs | rtl passes; equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
 | ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 61 added, 0 resized, 0 moved: 0.118%; hold buffers 987.03 um2, 0.103% of cell area (own) | - |
 | Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - | same synthesis |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14 | @C_TB@ |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14 | bench 14 of 14, coverage and mutants pass (c-2) |
 | Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - | not compared |
 | SRAM read slack, slow corner | positive | +1.020 (`u_coef1`) to +2.054 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
-Release 1.1 is steppings A and B from build rel11; @C_RELEASE@
+Release 1.1 is steppings A and B from build rel11; stepping C is not part of it, since it is not signed off.
 
 `make views` builds, for each stepping, the GDS, the LEF abstract,
 Liberty models of the functional mode at the slow, typical and fast
@@ -117,9 +135,9 @@ Release 1.1 holds the views of all three steppings:
 
 | Stepping | Folder | Source | State (build rel11) |
 |---|---|---|---|
-| A | `build/rmsc/views/` | `make views` | @VIEWS_A@ |
-| B | `build/rmsc_b/views/` | `make views-b` | @VIEWS_B@ |
-| C | `build/rmsc_c/views/` | `make views-c` | @VIEWS_C@ |
+| A | `build/rmsc/views/` | `make views` | built by rel11; `make check-views` not run there (its prerequisite includes C's views) |
+| B | `build/rmsc_b/views/` | `make views-b` | built by rel11; `make check-views` not run there |
+| C | `build/rmsc_c/views/` | `make views-c` | not built by rel11; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
 
 ## Documents
 
