@@ -16,15 +16,19 @@ source [file join [file dirname [info script]] macro_inputs.tcl]
 # Destroys the wires of those fixed clock nets whose pins changed since
 # the given pins were read (an antenna diode added by repair_antennas), so
 # that the next detailed route connects them afresh, and returns the nets
-# that stay fixed. In release build rel11 a diode on clknet_leaf_1_clk
-# stopped stepping C's last ECO session at release_clock_wires.
+# that stay fixed. A fixed net that the antenna repair left with no wire,
+# its pins unchanged, is routed again as well. In release build rel11 a
+# diode on clknet_leaf_1_clk stopped stepping C's last ECO session at
+# release_clock_wires, and in a rerun a fixed net with no wire stopped it
+# there again.
 proc unfix_changed_clock_wires {nets pins_before} {
   set pins_now [clock_net_pins]
   set kept {}
   set rerouted 0
   foreach net $nets {
     set name [$net getName]
-    if {[dict get $pins_now $name] eq [dict get $pins_before $name]} {
+    set same_pins [expr {[dict get $pins_now $name] eq [dict get $pins_before $name]}]
+    if {$same_pins && [$net getWire] ne "NULL"} {
       lappend kept $net
     } else {
       # The antenna repair may have taken the wire off already
@@ -35,8 +39,23 @@ proc unfix_changed_clock_wires {nets pins_before} {
       incr rerouted
     }
   }
-  utl::info FLW 138 "$rerouted fixed clock nets gained pins and are routed again"
+  utl::info FLW 138 "$rerouted fixed clock nets gained pins or lost their wire and are routed again"
   return $kept
+}
+
+# Names of the clock nets that have pins to join and no wire
+proc clock_nets_without_wire {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pin_count > 1 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 set mode    $::env(ECO_MODE)
@@ -291,6 +310,17 @@ if {$::env(ECO_ANTENNAS)} {
     incr rerouted_clock_nets [expr {$fixed_count - [llength $fixed_clock_nets]}]
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     set antenna_nets [check_antennas]
+  }
+}
+# A clock net with no wire after the last detailed route is open: route
+# once more, and stop the session if one is still open
+set open_clock_nets [clock_nets_without_wire]
+if {[llength $open_clock_nets] > 0} {
+  utl::warn FLW 206 "[llength $open_clock_nets] clock nets have no wire after the detailed route: [lrange $open_clock_nets 0 9]"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set open_clock_nets [clock_nets_without_wire]
+  if {[llength $open_clock_nets] > 0} {
+    utl::error FLW 207 "[llength $open_clock_nets] clock nets still have no wire: [lrange $open_clock_nets 0 9]"
   }
 }
 set detailed_seconds [expr {[clock seconds] - $start}]

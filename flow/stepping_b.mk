@@ -205,7 +205,9 @@ endef
 
 VIEWS_CHECK_INPUTS := scripts/check_views.tcl scripts/scale_spef.py $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef
 
-check-views: views $(VIEWS_CHECK_INPUTS) $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).spef
+# Stepping A's and B's views only: stepping C's have a check of their own
+# (check-views-c), so that a stop in C's flow leaves A's and B's checked
+check-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_WRITTEN) $(VIEWS_COPIES) $(CORNER_SPEFS) views-b $(VIEWS_CHECK_INPUTS) $(B_FINAL_DIR)/$(TOP).odb $(B_FINAL_DIR)/$(TOP).spef
 	$(call check_models,$(FINAL_DIR),$(REPORT_DIR),$(SDC_FUNC),$(VIEWS_DIR),$(LOG_DIR))
 	$(call check_models,$(B_FINAL_DIR),$(B_REPORT_DIR),$(SDC_B_FUNC),$(B_VIEWS_DIR),$(B_LOG_DIR))
 
