@@ -449,8 +449,16 @@ and builds a tree for power. Its plan:
 7. Balancing. As step 5 of section 5.3: a window of 0.24 ns about the
    sinks' mean, delay cells ahead of early subtrees, chain buffers out of
    late ones; twice in the tree stage with step 6 before each, once after
-   setup repair, and once more in the first ECO session on the
-   extraction.
+   setup repair, and in the first two ECO sessions on the extraction.
+   In the ECO sessions a second pass follows when the sinks still spread
+   over the window: the window is moved to end at the latest sink, and
+   each subtree that arrives before it and has room to move as a whole
+   gets the delay cell whose estimated delay (``CTS_DELAY_ESTIMATES``)
+   best covers its shortfall, all in one pass with the parasitics
+   refreshed afterwards. A net split by ``insert_buffer`` reads without
+   its extracted wire until then, which stopped most insertions of the
+   first pass. Late subtrees that the first pass cannot shorten (behind
+   delay cells put in by the tree stage) then set the window.
 8. Root delay. The mean arrival at the port registers (the registers
    that take ``pix_*`` or drive ``out_*``, through buffers only) is
    brought to stepping A's, 2.470 ns at the slow corner on its final
@@ -459,11 +467,19 @@ and builds a tree for power. Its plan:
    adds or removes them on the extraction until the mean lies within
    half of the 0.10 ns tolerance.
 9. Clock-pin slew. The first ECO session resizes the leaves again by
-   their extracted load, and again after its balancing, and the ECO
-   stage then reads every register and SRAM clock pin's slew at the
-   typical corner on that session's extraction
-   (``scripts/clock_slew.tcl``), which must not exceed 120 ps
-   (``C_LEAF_SLEW_LIMIT``). The forwarded clock's port keeps stepping A's
+   their extracted load, and again after its balancing. A register or
+   SRAM clock pin more than 400 um (``MAX_WIRE_LENGTH``) from its leaf
+   driver gets an ``sg13g2_buf_2`` of its own beside it after the
+   balancing, which would otherwise take it out again as a chain buffer:
+   the line buffer's ``capture_enable[4]`` register sat 565 um from an
+   ``sg13g2_buf_16`` with 0.144 ns of slew at typical, which no driver
+   size mends. The second ECO session (the clock session) repeats steps
+   7 to 9 on the first session's extraction, since the first judges the
+   nets it changes on placement estimates, which read short for the
+   wires into SRAM clock pins. The ECO stage reads every register and
+   SRAM clock pin's slew at the typical corner on the extraction of each
+   of the two sessions (``scripts/clock_slew.tcl``); after the clock
+   session it must not exceed 120 ps (``C_LEAF_SLEW_LIMIT``). The forwarded clock's port keeps stepping A's
    driver (``sg13g2_buf_16``), so that its arcs in the models stay A's.
 
 On the trial placement of stepping C, with the tree stage alone on the
@@ -921,9 +937,10 @@ TopMetal1, which carry the chip's supply feed points.
 From placement on stepping C has stages of its own in ``build/rmsc_c/``
 (``flow/stepping_c.mk``): placement with transitions repaired to 0.7 ns,
 the tree of section 5.4 (``flow/cts_c.tcl``) with hold repair as in
-stepping A, routing as in stepping A, and an ECO stage of five sessions
+stepping A, routing as in stepping A, and an ECO stage of six sessions
 (``flow/eco_c.tcl``) whose first session also works on the tree and
-downsizes cells on setup slack. The downsizing (``repair_timing
+downsizes cells on setup slack, and whose second (the clock session)
+works on the tree alone, on the first session's extraction. The downsizing (``repair_timing
 -recover_power``) keeps the ECO's setup margin of 0.1 ns by a raised
 setup uncertainty while it runs, leaves the port buffers and the port
 registers alone, so that the port arcs stay stepping A's, and is followed
@@ -935,7 +952,7 @@ reading every SRAM input pin's slew on the extraction and putting an
 SRAMs' own 0.595 ns limit (``flow/macro_inputs.tcl``); the driver is
 kept, so the path only gains delay. Each session holds the clock wires it
 keeps FIXED through its detailed route (section 12.3), so that the tree
-balanced on the first session's extraction is the one extracted at the
+balanced on the clock session's extraction is the one extracted at the
 end. Its constraints are
 ``constraints/rmsc_c_func.sdc`` and ``constraints/rmsc_c_shift.sdc``:
 stepping A's, with the hold uncertainty and transition limit of
@@ -954,8 +971,8 @@ mean insertion delay of ``clk`` at the port         within 0.10 ns    ``make che
 registers, slow corner                              of stepping A's
 skew of ``clk`` at the registers, slow corner       0.30 ns           ``make check-clock-c``
 port arcs of C's timing models against A's          30 ps             ``make compare-models-c``
-clock-pin slew at the typical corner after the      120 ps            ECO stage (``scripts/clock_slew.tcl``)
-first ECO session
+clock-pin slew at the typical corner after the      120 ps            ``make check-clock-slew-c``
+clock session (second ECO session)
 ==================================================  ================  ======================================
 
 A late port register moves the chip's view of every port, and the chip's

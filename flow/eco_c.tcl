@@ -58,6 +58,131 @@ proc clock_nets_without_wire {} {
   return $names
 }
 
+# The balancing about the mean leaves late subtrees whose own spread keeps
+# their chain buffers (run c-3: sinks up to 0.14 ns after the window). If
+# the sinks still spread over ECO_CLOCK_WINDOW, the window is moved to end
+# at the latest sink and the early subtrees are delayed into it. The delay
+# cells are chosen by their estimated delay and inserted in one pass, with
+# the parasitics refreshed afterwards: a net split by insert_buffer loses
+# its extracted parasitics until then, so a delay measured right after the
+# insertion reads the split net without its wire. Returns a line for the
+# report.
+proc balance_to_latest_sink {} {
+  set root [[[ord::get_db_block] findBTerm [get_full_name [get_ports clk]]] getNet]
+  lassign [arrival_window [tree_sinks $root]] early late
+  if {$late - $early <= $::env(ECO_CLOCK_WINDOW)} {
+    return [format "clock balance to the latest sink: not needed, sinks from %.3f to %.3f ns" $early $late]
+  }
+  set ::window_end   $late
+  set ::window_start [expr {$late - $::env(ECO_CLOCK_WINDOW)}]
+  set ::delay_count  0
+  pad_early_subtrees $root
+  refresh_parasitics
+  lassign [arrival_window [tree_sinks $root]] new_early new_late
+  format "clock balance to the latest sink: window %.3f to %.3f ns; %d delay cells added; sinks from %.3f to %.3f ns, %.3f to %.3f ns before" \
+    $::window_start $::window_end $::delay_count $new_early $new_late $early $late
+}
+
+# The delay cell whose estimated delay is nearest to the shortfall without
+# exceeding the room, or an empty string
+proc padding_cell {short room} {
+  set chosen ""
+  set best 1e9
+  foreach {cell delay} $::env(CTS_DELAY_ESTIMATES) {
+    if {$delay <= $room && abs($delay - $short) < $best} {
+      set chosen $cell
+      set best [expr {abs($delay - $short)}]
+    }
+  }
+  return $chosen
+}
+
+# Delay cells ahead of each subtree that arrives before the window and has
+# room to move as a whole; below the others, ahead of their own subtrees,
+# and last ahead of the early sinks of a leaf
+proc pad_early_subtrees {net} {
+  foreach iterm [net_loads $net] {
+    set output [tree_cell [$iterm getInst]]
+    if {$output eq ""} {
+      continue
+    }
+    lassign [arrival_window [tree_sinks $output]] early late
+    if {$early >= $::window_start} {
+      continue
+    }
+    set cell [padding_cell [expr {$::window_start - $early}] [expr {$::window_end - $late}]]
+    if {$cell ne ""} {
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_delay
+      [$iterm getNet] setSigType CLOCK
+      incr ::delay_count
+    } else {
+      pad_early_subtrees $output
+    }
+  }
+  set early_sinks {}
+  set early_latest 0.0
+  foreach iterm [net_loads $net] {
+    if {[tree_cell [$iterm getInst]] ne ""} {
+      continue
+    }
+    set arrival [sink_arrival $iterm]
+    if {$arrival ne "" && $arrival < $::window_start} {
+      lappend early_sinks $iterm
+      set early_latest [expr {max($early_latest, $arrival)}]
+    }
+  }
+  if {[llength $early_sinks] == 0} {
+    return
+  }
+  set earliest [lindex [arrival_window $early_sinks] 0]
+  set cell [padding_cell [expr {$::window_start - $earliest}] [expr {$::window_end - $early_latest}]]
+  if {$cell eq ""} {
+    return
+  }
+  lassign [[[lindex $early_sinks 0] getInst] getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins [lmap iterm $early_sinks { sta_pin $iterm }] \
+    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_delay
+  [[lindex $early_sinks 0] getNet] setSigType CLOCK
+  incr ::delay_count
+}
+
+# A register or SRAM clock pin further than the given length from its leaf
+# driver gets a buffer of its own beside it: a long leaf wire left the
+# capture registers of the line buffer 565 um from an sg13g2_buf_16 and
+# 0.149 ns of slew at the typical corner, which no driver size mends.
+# Returns the number of buffers inserted.
+proc buffer_far_sinks {length cell} {
+  set inserted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_clock_gate $inst] || !([$master isSequential] || [$master isBlock])} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $length * $::dbu} {
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_reach
+      [$iterm getNet] setSigType CLOCK
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
 set input   $::env(ECO_INPUT)
@@ -129,10 +254,12 @@ if {$::env(ECO_CLOCK)} {
   set ::eco_spef $build_dir/${input}_$corner.spef
   set ::dbu [$block getDbUnitsPerMicron]
   set ::cell_delay [dict create {*}$::env(CTS_DELAY_ESTIMATES)]
-  set resized_leaves [size_leaves $::env(C_LEAF_LOADS)]
-  set clock_lines [list "leaf buffers resized: $resized_leaves"]
+  set clock_lines [list "leaf buffers resized: [size_leaves $::env(C_LEAF_LOADS)]"]
   lappend clock_lines [balance_routed_tree]
+  set far_sinks [buffer_far_sinks $::env(MAX_WIRE_LENGTH) [lindex $::env(CLOCK_BUFFERS) 0]]
+  lappend clock_lines "clock pins over $::env(MAX_WIRE_LENGTH) um from their leaf driver buffered: $far_sinks"
   refresh_parasitics
+  lappend clock_lines [balance_to_latest_sink]
   lappend clock_lines "leaf buffers resized after balancing: [size_leaves $::env(C_LEAF_LOADS)]"
   lappend clock_lines [adjust_root_delay $::env(C_PORT_INSERTION) $::env(C_PORT_TOLERANCE)]
   refresh_parasitics

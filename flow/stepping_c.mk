@@ -150,16 +150,21 @@ define c_eco_session
 endef
 
 # The first session resizes the leaves to their extracted load, balances
-# the routed tree, sets the root delay and downsizes cells on setup slack;
-# its clock-pin slew is then read at the typical corner. The last session
-# repairs setup and antennas.
+# the routed tree, sets the root delay and downsizes cells on setup slack.
+# The clock session repeats the tree work on the first session's
+# extraction, since the first judges the nets it changes on placement
+# estimates; the clock-pin slew is read at the typical corner after each
+# of the two. The last session repairs setup and antennas.
 $(C_BUILD_DIR)/eco.odb: $(C_STAMP_DIR)/eco.hash
 	rm -f $(C_BUILD_DIR)/eco_critical_nets.txt
 	$(call c_eco_session,routed,eco_func_slow,func,slow,1,0,1,1)
-	$(call c_run,flow/extract.tcl,extract_eco_func_slow,EXTRACT_INPUT=eco_func_slow)
-	$(call c_run,scripts/clock_slew.tcl,clock_slew,CLOCK_SLEW_INPUT=eco_func_slow C_LEAF_SLEW_LIMIT=$(C_LEAF_SLEW_LIMIT))
-	$(call c_scale,eco_func_slow)
-	$(call c_run,flow/eco_c.tcl,eco_func_fast,ECO_INPUT=eco_func_slow ECO_OUTPUT=eco_func_fast ECO_MODE=func \
+	$(call c_eco_session,eco_func_slow,eco_clock,func,slow,0,0,1,0)
+	$(call c_run,scripts/clock_slew.tcl,clock_slew_first,CLOCK_SLEW_INPUT=eco_func_slow C_LEAF_SLEW_LIMIT=$(C_LEAF_SLEW_LIMIT) \
+	  REPORT_DIR=$(C_REPORT_DIR)/clock_slew_first)
+	$(call c_run,flow/extract.tcl,extract_eco_clock,EXTRACT_INPUT=eco_clock)
+	$(call c_run,scripts/clock_slew.tcl,clock_slew,CLOCK_SLEW_INPUT=eco_clock C_LEAF_SLEW_LIMIT=$(C_LEAF_SLEW_LIMIT))
+	$(call c_scale,eco_clock)
+	$(call c_run,flow/eco_c.tcl,eco_func_fast,ECO_INPUT=eco_clock ECO_OUTPUT=eco_func_fast ECO_MODE=func \
 	  ECO_CORNER=fast ECO_SETUP=0 ECO_ANTENNAS=0 ECO_CLOCK=0 ECO_POWER=0)
 	$(call c_eco_session,eco_func_fast,eco_shift_slow,shift,slow,0,0,0,0)
 	$(call c_eco_session,eco_shift_slow,eco_shift_fast,shift,fast,0,0,0,0)
@@ -231,11 +236,11 @@ $(C_VIEWS_COPIES): $(C_VIEWS_DIR)/%: $(C_FINAL_DIR)/%
 .PHONY: check-views-c check-clock-c test-check-clock-c compare-models-c test-compare-models-c signoff-c checks-c \
         check-clock-slew-c test-check-clock-slew-c
 
-# Clock-pin slew at typical after the first ECO session, judged
+# Clock-pin slew at typical after the clock session, judged
 # clock_slew(limit, name)
 define clock_slew
 QT_QPA_PLATFORM=offscreen BUILD_DIR=$(C_BUILD_DIR) REPORT_DIR=$(C_REPORT_DIR)/$(2) SDC_FUNC=$(SDC_C_FUNC) \
-	  CLOCK_SLEW_INPUT=eco_func_slow C_LEAF_SLEW_LIMIT=$(1) CLOCK_SLEW_JUDGE=1 \
+	  CLOCK_SLEW_INPUT=eco_clock C_LEAF_SLEW_LIMIT=$(1) CLOCK_SLEW_JUDGE=1 \
 	  $(OPENROAD) -log $(C_LOG_DIR)/$(2).log scripts/clock_slew.tcl
 endef
 

@@ -78,6 +78,9 @@ ct-2          2          ECO (C)   not read  not read  0          stopped  41,59
 rel11-a       2          GDS       +0.120    0.000     0          clean    41,591    53.09%
 rel11-b       2          GDS (B)   +0.114    0.000     0          clean    41,591    53.09%
 rel11-c       2          ECO (C)   stopped   stopped   0          stopped  41,591    53.09%
+ct-3a         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
+ct-3b         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
+ct-3c         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -124,7 +127,10 @@ with the SRAM input buffering, stopped in its detailed route (*Record:
 Stepping C*, section 6). rel11-a, rel11-b and rel11-c are steppings A, B
 and C of the release 1.1 build, from an empty build folder; A and B each
 with its whole recorded sign-off and release runs, C stopped in its last
-ECO session (*Record: Release 1.1 Build (rel11)*). "dr"
+ECO session (*Record: Release 1.1 Build (rel11)*). ct-3a to ct-3c are
+stepping C's first ECO session and clock session on build rel12's routed
+database of C, with the balancing changes of *Record: Stepping C*,
+section 7. "dr"
 marks the router's own count.
 
 2. Records
@@ -143,6 +149,6 @@ Stepping B ECO (b-q2-e and b-q2-h)* for stepping B, and *Record: Release
 1.0* for the trials balance-t1 and b-fix-t1 and the whole runs of the
 release, *Record: Corrections to Release 1.0* for b-fix-t2, clock-t3 to
 clock-t5 and det1, *Record: Stepping C* for tree-t1 to tree-t5, runs
-c-1 to c-3 and trials ct-1 and ct-2, and *Record: Release 1.1 Build
+c-1 to c-3 and trials ct-1 to ct-3, and *Record: Release 1.1 Build
 (rel11)* for the release 1.1 build. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

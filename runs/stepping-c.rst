@@ -331,3 +331,82 @@ fast session after it. A driver that is an ``sg13g2_buf_8`` or
 Whether the buffering clears sign-off's electrical check was not read:
 build rel11 buffered 33 nets in its first ECO session but did not reach a
 final database of C (*Record: Release 1.1 Build (rel11)*, section 3).
+
+7. Clock Session (trial ct-3)
+=============================
+
+Build rel12's first ECO session of stepping C repeated rel11's exactly
+(the same report lines as *Record: Release 1.1 Build (rel11)*, section 3).
+On its extraction the registers arrive between 2.334 and 2.708 ns at the
+slow corner (``scripts/clock_compare.tcl``): 0.373 ns of skew, port
+registers' mean 2.467 ns. Two faults keep the first session's balancing
+from the target.
+
+- A net that ``insert_buffer`` splits reads without its extracted wire
+  until the parasitics are refreshed, so the delay that the balancing
+  measures right after an insertion is short, and most insertions are
+  taken out again. The earliest sinks (the ``u_raw1`` SRAM clock pin at
+  2.285 ns and the line buffer's ``capture[0]`` branch at 2.315 ns) stay
+  where they are.
+- The first session judges the nets it changes on placement estimates,
+  which read short for wires into SRAM clock pins: the ``u_coef1`` clock
+  pin's ``sg13g2_buf_4`` drives 78 fF on the extraction and leaves
+  0.124 ns of slew at typical.
+
+A register far from its leaf driver is a third fault: ``capture_enable[4]``
+of the line buffer sits 565 um from an ``sg13g2_buf_16`` (0.144 ns).
+
+Trial ct-3 ran on copies of rel12's routed database of stepping C, with
+8 threads, beside the build. Each step's figures are from
+``scripts/clock_compare.tcl`` and ``scripts/clock_slew.tcl`` on the
+session's extraction.
+
+- ct-3a: the first session with a second balancing pass whose window ends
+  at the latest sink, by the balancing's own measured insertion. On the
+  estimate the sinks spread from 2.221 to 2.530 ns; extracted, 2.308 to
+  2.661 ns (0.353 ns), with the same two slew misses.
+- ct-3b: a clock session on ct-3a's database: leaves resized on the
+  extraction, far registers buffered, both balancing passes. Extracted,
+  2.285 to 2.618 ns (0.334 ns), one slew miss: the balancing had taken out
+  the buffer beside ``capture_enable[4]`` as a chain buffer.
+- ct-3c: a clock session on ct-3a's database with the procedures that
+  the flow now has: far registers buffered after the balancing about the
+  mean, and the second pass inserting its delay cells by their estimated
+  delay in one pass, then refreshing the parasitics. The flow runs the
+  same procedures in the first session too; that first session was not
+  run.
+
+Its report lines and figures:
+
+::
+
+    leaf buffers resized: 22
+    clock balance: window 2.353 to 2.593 ns; 0 delay cells added, 2 chain
+      buffers removed; sinks from 2.343 to 2.680 ns, 2.308 to 2.661 ns before
+    clock pins over 400 um from their leaf driver buffered: 5
+    clock balance to the latest sink: window 2.414 to 2.654 ns; 17 delay
+      cells added; sinks from 2.356 to 2.654 ns, 2.308 to 2.654 ns before
+    root delay: 0 buffers added, 0 removed; port registers' mean arrival
+      2.456 ns
+
+The clock session then routed 77 clock nets again with no router
+violation.
+
+====================================  ==============  ==============
+Figure (slow corner unless named)     rel12, first    ct-3c, clock
+                                      session         session
+====================================  ==============  ==============
+registers' arrival                    2.334-2.708 ns  2.374-2.672 ns
+skew                                  0.373 ns        0.298 ns
+port registers' mean (A: 2.470 ns)    2.467 ns        2.465 ns
+worst clock-pin slew, typical         0.144 ns        0.078 ns
+clock pins over 120 ps, typical       2               0
+====================================  ==============  ==============
+
+The skew meets the 0.30 ns target by 2 ps only, and the later sessions
+were not run on ct-3c, so the final figure is not known. The skew of
+ct-3c is set by the ``u_in`` registers at 2.65 ns, behind an
+``sg13g2_dlygate4sd1_1`` that the tree stage put in; a smaller delay cell
+there is not tried. The flow now runs this session as the ECO stage's
+second (``eco_clock``) and reads the clock-pin slew after it and after
+the first.
