@@ -117,24 +117,24 @@ found the faults below. Its cover names the run that measured each one.
      - a tree about 0.7 ns shorter than stepping A's moves every port register earlier, so the formatter's hold can go negative and ``pix_*`` loses setup, while sign-off times ports from C's own mean arrival and the frozen check compares only geometry
      - serious
      - C keeps A's mean insertion delay at the port registers within 0.10 ns, the difference put at the root; C's timing models' port arcs within 30 ps of A's at each corner
-     - ``make check-clock-c`` and ``make compare-models-c`` on C's final database and views (*Record: Stepping C*)
+     - ``make check-clock-c`` and ``make compare-models-c`` on C's final database and views (*Record: Stepping C*). Run c-2: port registers' mean 2.446 ns against A's 2.470 ns (met); 388, 434 and 495 of 508 port arcs over 30 ps at slow, typical and fast (not met). Trial ct-4, clock session: port registers' mean 2.471 ns. Open
    * - DC2
      - with a fanout of 8 a branch's depth follows its sink count, so branches differ by 0.4 to 0.6 ns without balancing cells
      - serious
      - depth from the sink count by the builder; branches padded by ``sg13g2_buf_2`` or delay cells, never ``sg13g2_buf_16``; late gates given a driver of their own
-     - skew at the slow corner by ``make check-clock-c``, at most 0.30 ns (*Record: Stepping C*)
+     - skew at the slow corner by ``make check-clock-c``, at most 0.30 ns (*Record: Stepping C*). Run c-2: 0.423 ns; run c-3: 0.367 ns; build rel12 after the first ECO session: 0.373 ns; trial ct-4 after the clock session: 0.272 ns, not yet on a final database. Open
    * - DC3
      - leaves sized to the 150 ps limit have no margin after routing, and ``sg13g2_buf_1``'s delay slope spreads skew by about 110 ps
      - serious
-     - leaves sized for 100 ps at typical with ``sg13g2_buf_2`` the smallest; the first ECO session resizes them by their extracted load, and the ECO stage then reads every clock pin's slew at typical, at most 120 ps
-     - ``scripts/clock_slew.tcl`` in the ECO stage (its report ``clock_slew.rpt``), and sign-off's clocks check
+     - leaves sized for 100 ps at typical with ``sg13g2_buf_2`` the smallest; the first ECO session resizes them by their extracted load, the clock session resizes them again on the first session's extraction and buffers clock pins over 400 um from their leaf driver, and the ECO stage then reads every clock pin's slew at typical, at most 120 ps
+     - ``scripts/clock_slew.tcl`` in the ECO stage (its report ``clock_slew.rpt``), ``make check-clock-slew-c``, and sign-off's clocks check. Builds rel11 and rel12 after the first ECO session: 2 pins over, worst 0.144 ns; trial ct-4 after the clock session: worst 0.096 ns, none over. Open until a final database of C is read
    * - DC4
      - clock gating in synthesis would shrink the derived outline, so pins and TopMetal1 straps move and C no longer fits A's slot
      - serious
      - C starts from A's stitched database (die, core, rows, macros, pins and grid are A's); no synthesis clock gating; ``[frozen]`` keeps ports, pins, pin order, outline and TopMetal1 against A's final database
-     - sign-off's frozen check on C
+     - sign-off's frozen check on C: passed in run c-2 (5 of 5)
    * - DC5
      - the power split by class came from an older run's decap derivation, and 1,507 ungated ``sg13g2_buf_16`` alone would exceed the clock class
      - minor
      - the split measured by class with the workload's activity on A's release database: tree 20.47 mW (``sg13g2_buf_16`` 19.47 mW), flip-flops 17.57, SRAMs 15.17, logic 10.73, total 63.94 mW
-     - ``make power-breakdown`` on A's and C's final databases (*Record: Stepping C*, section 1)
+     - ``make power-breakdown`` on A's and C's final databases (*Record: Stepping C*, section 1): A in build rel11 63.94 mW, C in run c-2 50.46 mW (tree 7.35 mW)

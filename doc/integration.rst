@@ -194,8 +194,8 @@ sign-off takes it, and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences, from the views re-written on the release databases
-of route-q2-i and b-q2-i, are given below. All 227 checks of each model
+largest differences, from the views of build rel12 (release 1.1), are
+given below. All 227 checks of each model
 agree within 20 ps. The check's own failure test, which compares the
 fast model at the slow corner, writes its reports to a folder of its own.
 
@@ -210,8 +210,8 @@ B           9 ps        5 ps        3 ps
 ----------------
 
 The following points must be kept in mind when the models are used. The
-figures below were read on the views re-written on the release databases
-of route-q2-i and b-q2-i.
+figures below were read by ``make check-views`` on the views and final
+databases of build rel12 (release 1.1).
 
 * The register clock is made inside the block, so the model relates the
   AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle
@@ -223,23 +223,23 @@ of route-q2-i and b-q2-i.
 * Each output arc holds the longest clock-to-output of each edge. On the
   AXI4-Lite handshake outputs the design's shortest clock-to-output is
   shorter than the model's by the amounts below, as ``make check-views``
-  shows them. The two steppings agree within 1 ps. Hold on these outputs
+  shows them for stepping A. Stepping B's agree within 2 ps. Hold on these outputs
   must be checked from the flat netlist and parasitics.
 
 ==================  ==========  ==========  ==========
 Output              slow        typical     fast
 ==================  ==========  ==========  ==========
-``s_axil_awready``  0.904 ns    0.507 ns    0.313 ns
-``s_axil_wready``   0.904 ns    0.507 ns    0.313 ns
-``s_axil_arready``  0.777 ns    0.439 ns    0.267 ns
-``s_axil_bvalid``   0.627 ns    0.362 ns    0.227 ns
-``s_axil_rvalid``   0.639 ns    0.367 ns    0.228 ns
+``s_axil_awready``  0.898 ns    0.505 ns    0.312 ns
+``s_axil_wready``   0.898 ns    0.505 ns    0.312 ns
+``s_axil_arready``  0.775 ns    0.439 ns    0.266 ns
+``s_axil_bvalid``   0.594 ns    0.343 ns    0.215 ns
+``s_axil_rvalid``   0.607 ns    0.349 ns    0.217 ns
 ==================  ==========  ==========  ==========
 
 * Input hold includes the block's clock insertion delay, which the chip's
   clock tree must cover. The models give it as the clock tree delay of
-  ``clk``, which is 1.047 ns at the shortest and 1.255 ns at the longest
-  at the fast corner (1.254 ns in stepping B).
+  ``clk``, which is 1.039 ns at the shortest and 1.256 ns at the longest
+  at the fast corner (1.257 ns in stepping B).
 * The models carry no derates or uncertainty.
 
 8.4 What the Chip Must Provide
@@ -286,5 +286,7 @@ figures of the last run are in *rmsc Runs*, *Record: Stepping C*: in run
 c-2 the port registers' mean was 2.446 ns against A's 2.470 ns, but its
 output port buffers had been downsized and its port arcs were not within
 30 ps of A's, so c-2's views are not a drop-in replacement for A's.
-Until a run of stepping C passes that comparison, the chip must time
-stepping C from its own views.
+Builds rel11 and rel12 did not reach a final database of stepping C
+within their sessions, so no later views of C exist. Until a run of
+stepping C passes that comparison, the chip must time stepping C from
+its own views.

@@ -78,9 +78,13 @@ ct-2          2          ECO (C)   not read  not read  0          stopped  41,59
 rel11-a       2          GDS       +0.120    0.000     0          clean    41,591    53.09%
 rel11-b       2          GDS (B)   +0.114    0.000     0          clean    41,591    53.09%
 rel11-c       2          ECO (C)   stopped   stopped   0          stopped  41,591    53.09%
+rel12-a       2          GDS       +0.120    0.000     0          clean    41,591    53.09%
+rel12-b       2          GDS (B)   +0.114    0.000     0          clean    41,591    53.09%
+rel12-c       2          ECO (C)   stopped   stopped   0          stopped  41,591    53.09%
 ct-3a         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
 ct-3b         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
 ct-3c         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
+ct-4          2          ECO (C)   -0.109    not read  0          0 (dr)   41,591    53.09%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -127,10 +131,13 @@ with the SRAM input buffering, stopped in its detailed route (*Record:
 Stepping C*, section 6). rel11-a, rel11-b and rel11-c are steppings A, B
 and C of the release 1.1 build, from an empty build folder; A and B each
 with its whole recorded sign-off and release runs, C stopped in its last
-ECO session (*Record: Release 1.1 Build (rel11)*). ct-3a to ct-3c are
+ECO session (*Record: Release 1.1 Build (rel11)*). rel12-a, rel12-b and
+rel12-c are the same three in the second release 1.1 build, C stopped by
+hand in its third ECO session (*Record: Release 1.1 Build (rel12)*).
+ct-3a to ct-3c and ct-4 are
 stepping C's first ECO session and clock session on build rel12's routed
 database of C, with the balancing changes of *Record: Stepping C*,
-section 7. "dr"
+section 7 (ct-4's setup on the clock session's estimate). "dr"
 marks the router's own count.
 
 2. Records
@@ -149,6 +156,7 @@ Stepping B ECO (b-q2-e and b-q2-h)* for stepping B, and *Record: Release
 1.0* for the trials balance-t1 and b-fix-t1 and the whole runs of the
 release, *Record: Corrections to Release 1.0* for b-fix-t2, clock-t3 to
 clock-t5 and det1, *Record: Stepping C* for tree-t1 to tree-t5, runs
-c-1 to c-3 and trials ct-1 to ct-3, and *Record: Release 1.1 Build
-(rel11)* for the release 1.1 build. The mutants that the
+c-1 to c-3 and trials ct-1 to ct-4, and *Record: Release 1.1 Build
+(rel11)* and *Record: Release 1.1 Build (rel12)* for the release 1.1
+builds. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

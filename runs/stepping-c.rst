@@ -403,8 +403,30 @@ worst clock-pin slew, typical         0.144 ns        0.078 ns
 clock pins over 120 ps, typical       2               0
 ====================================  ==============  ==============
 
-The skew meets the 0.30 ns target by 2 ps only, and the later sessions
-were not run on ct-3c, so the final figure is not known. The skew of
+Trial ct-4 then ran the first ECO session and the clock session as
+commit 2f40b25 has them, on another copy of rel12's routed database. Its
+first session buffered 5 far clock pins and added 24 delay cells in the
+second balancing pass; its clock session resized 29 leaves, removed 2
+chain buffers, added 4 delay cells and routed 65 clock nets again with
+no router violation.
+
+====================================  ==============  ==============
+Figure (slow corner unless named)     ct-4, first     ct-4, clock
+                                      session         session
+====================================  ==============  ==============
+registers' arrival                    2.331-2.605 ns  2.366-2.638 ns
+skew                                  0.275 ns        0.272 ns
+port registers' mean (A: 2.470 ns)    2.454 ns        2.471 ns
+worst clock-pin slew, typical         0.124 ns        0.096 ns
+clock pins over 120 ps, typical       1               0
+====================================  ==============  ==============
+
+The pin over 120 ps after ct-4's first session is the ``u_coef1`` SRAM
+clock pin, whose driver that session sized on the estimate; the clock
+session sized it on the extraction. Setup at the slow corner after the
+clock session read -0.109 ns with its changed nets estimated; the last
+session repairs setup, and the later sessions were not run on ct-3c or
+ct-4, so the final figures are not known. The skew of
 ct-3c is set by the ``u_in`` registers at 2.65 ns, behind an
 ``sg13g2_dlygate4sd1_1`` that the tree stage put in; a smaller delay cell
 there is not tried. The flow now runs this session as the ECO stage's

@@ -22,15 +22,20 @@ logic in the centre column.
 
 ## Status
 
-Release 1.1 was built by build rel11 (*Record: Release 1.1 Build
-(rel11)*): `make -k -j3 signoff` from an empty build folder at commit
-b2b39e2.
+Release 1.1 of steppings A and B is build rel12 (*Record: Release 1.1
+Build (rel12)*): `make -k -j3 signoff` from an empty build folder at
+commit d6e9259, on a new machine.
 
 - Stepping A: **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks), recorded
-  in `runs/signoff.csv`, and `signoff run --release` passed.
+  in `runs/signoff.csv`, and `signoff run --release` passed (30 checks).
+  Every recorded figure equals build rel11's.
 - Stepping B: **SIGNOFF PASS** (`signoff/rmsc_b.toml`, 30 checks),
-  recorded, and `signoff run --release` passed (31 checks).
-- Stepping C: not signed off. In build rel11 its last ECO session stopped three times on clock wires that the antenna repair changed (*Record: Release 1.1 Build (rel11)*, section 3), so rel11 has no final database of C. C's last sign-off is run c-2's: SIGNOFF FAIL on electrical, 29 checks passed.
+  recorded, and `signoff run --release` passed (31 checks). Every recorded
+  figure equals build rel11's.
+- Stepping C: not signed off. Its job in rel12 was stopped by hand in its
+  third ECO session, since it could not end before this release had to
+  be recorded and commit 2f40b25 changes its ECO stage. C's last sign-off
+  is still run c-2's: SIGNOFF FAIL on electrical, 29 checks passed.
 
 Release 1.0 (stepping A by run route-q2-i, stepping B by run b-q2-i, both
 SIGNOFF PASS and released) is replaced by release 1.1 for A and B: their
@@ -39,45 +44,51 @@ flow changed in three ways that change their databases.
 - Global placement made five tie cells in an order set by memory
   addresses, so two builds of one commit differed from detailed routing
   on; it now repeats (*Record: Corrections to Release 1.0*, section 3).
+  Builds rel11 and rel12, on two machines, gave the same recorded figures.
 - Stepping B's ECO locks stepping A's cells during the hold repair, which
   had let the placer move five of them (section 1 of that record).
 - The hand-off timing models are written from each corner's parasitics
   (the slow and fast models had been written from the nominal ones).
 
-The build did not run as one make from start to end: each recorded
-sign-off stopped at once, because the release flag cannot be given to a
-recorded run (commit 931f1d9 makes the release runs targets of their
-own), and stepping C's last ECO session stopped on an antenna diode added
-to a clock net whose wire it held fixed. The sign-off runs were started
-by hand with their targets' commands on the build's databases. C's last
-session was run again twice from the build's fourth-session database,
-with commits 91c2926 and d3ea19b, and stopped both times. The commits after b2b39e2
-change no input of a stage of stepping A or B.
+In rel12 every target of A and B ran inside the one make, `make
+check-views` among them. The release runs, which must follow the recorded
+ones, were started by hand with the targets' commands while make was
+still running other targets.
 
 Stepping C's figures below are run c-2's (from route-q2-i's stitched
-database through GDS, *Record: Stepping C*) unless rel11 is named. c-2's
-workload power is 50.46 mW by the project's breakdown (sign-off: 50.71 mW)
-against the goal of 54.5 mW (stepping A in rel11: 63.94 mW), with the
-clock tree down from 20.46 to 7.35 mW, and its port registers' mean
-insertion delay is within 0.024 ns of stepping A's. It misses sign-off's
-electrical check (four SRAM data inputs over the SRAMs' 0.595 ns slew
-limit), the 0.30 ns skew target, the 30 ps port-arc target and the
-120 ps clock-pin slew target. The flow now buffers SRAM input nets by
-their extracted slew (rel11's first ECO session buffered 33), but in
-rel11 the clock-pin slew after the first session still missed on two
-pins (0.144 ns). These misses stand in `signoff/pending`.
+database through GDS, *Record: Stepping C*) unless a build or trial is
+named. c-2's workload power is 50.46 mW by the project's breakdown
+(sign-off: 50.71 mW) against the goal of 54.5 mW (stepping A: 63.94 mW),
+with the clock tree down from 20.46 to 7.35 mW, and its port registers'
+mean insertion delay is within 0.024 ns of stepping A's. It misses
+sign-off's electrical check (four SRAM data inputs over the SRAMs'
+0.595 ns slew limit), the 0.30 ns skew target, the 30 ps port-arc target
+and the 120 ps clock-pin slew target. The flow now buffers SRAM input
+nets by their extracted slew (33 nets in the first ECO session of rel11
+and rel12), and a clock session after the first ECO session balances the
+tree again on the extraction: on rel12's routed database (trial ct-4,
+the flow of commit 2f40b25) it gave 0.272 ns of skew, a port registers'
+mean of 2.471 ns and a worst clock-pin slew of 0.096 ns at typical,
+against 0.373 ns and 0.144 ns after rel12's first session. Neither
+has reached a final database of C. These misses stand in
+`signoff/pending`.
 
 Open points and known weaknesses:
 
-- Stepping C's last ECO session does not finish: the antenna repair
-  changes the wires of clock nets that the session holds fixed. Commits
-  91c2926 and d3ea19b route again the nets that gain a diode; the third
-  try then stopped in `release_clock_wires` on a fixed net whose wire the
-  repair had taken off without giving it a pin.
-- Stepping C's skew misses 0.30 ns: the first ECO session's balancing
-  works on the estimate of the nets it changes, and the late line-buffer
-  capture branches sit in subtrees whose own spread keeps their chain
-  buffers in place.
+- Stepping C's last ECO session has not finished in any build: its
+  antenna repair changes the wires of clock nets that the session holds
+  fixed. Commits 91c2926, d3ea19b and d6e9259 route such nets again and
+  stop the session if a clock net is left open; no build has reached
+  that session since.
+- Stepping C's skew (0.272 ns) and clock-pin slew (0.096 ns) met their
+  targets in trial ct-4 after the clock session only; the four sessions
+  after it, which repair hold, setup and antennas, have not been run on
+  that database.
+- Stepping C's port arcs differ from A's by more than 30 ps on most
+  ports (c-2): C's tree of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` scales
+  with the corner otherwise than A's ``sg13g2_buf_16`` tree (about 70 ps
+  at fast), and the pixel inputs carry hold delay for 60 ps of
+  uncertainty. Neither is mended in the flow.
 - The detailed router drops the non-default rule of the clock trunk's
   wires when it reads a routed database and then writes some trunk nets
   with segments missing. Steppings A and B route every clock net again in
@@ -86,24 +97,24 @@ Open points and known weaknesses:
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: steppings A and B from build rel11 (commit b2b39e2),
-stepping C from run c-2 unless rel11 is named.
+Figures and runs: steppings A and B from build rel12 (commit d6e9259),
+stepping C from run c-2 unless a build or trial is named.
 Figures marked (own) are the project's checks (`make timing-figures` for
 A, `make hold-area-b` for B, `make check-clock-c`, `make
 compare-models-c`, `make power-breakdown` and the ECO stage's slew report
 for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (rel11) | Stepping B (rel11) | Stepping C (c-2, rel11 where named) |
+| Target | Requirement | Stepping A (rel12) | Stepping B (rel12) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | c-2: FAIL: electrical; 29 checks passed. rel11: no final database |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
 | Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1201 ns | +0.1142 ns | +0.0381 ns (c-2) |
 | Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.168 / +0.107 / +0.032 ns, shift +0.231 / +0.121 / +0.049 ns at slow / typical / fast | func +0.209 / +0.117 / +0.051 ns, shift +0.230 / +0.117 / +0.051 ns | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
 | Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | 27 clocks (bench, c-2) |
 | Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 1 net over 0.8 ns at slow, 0.807 ns (own) | electrical passes at 0.8 ns, worst 0.7925 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the first ECO session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); 2 pins, worst 0.144 ns (rel11, own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session (own) |
-| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); rel11 first session 2.457 ns on the estimate |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
 | Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
 | Workload power, typical corner | C: at most 54.5 mW | 64.19 mW (63.94 mW by class, own: tree 20.46) | 64.21 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
 | Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen; 57.54% routed | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
@@ -119,7 +130,7 @@ for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
 ## Release
 
-Release 1.1 is steppings A and B from build rel11; stepping C is not part of it, since it is not signed off.
+Release 1.1 is steppings A and B from build rel12; stepping C is not part of it, since it is not signed off.
 
 `make views` builds, for each stepping, the GDS, the LEF abstract,
 Liberty models of the functional mode at the slow, typical and fast
@@ -131,13 +142,13 @@ The release 1.0 models had been written from the nominal parasitics;
 against the design with sign-off's corner parasitics the slow one missed
 20 ps on 218 checks.
 
-Release 1.1 holds the views of all three steppings:
+The views of the three steppings:
 
-| Stepping | Folder | Source | State (build rel11) |
+| Stepping | Folder | Source | State (build rel12) |
 |---|---|---|---|
-| A | `build/rmsc/views/` | `make views` | built by rel11; `make check-views` not run there (its prerequisite includes C's views) |
-| B | `build/rmsc_b/views/` | `make views-b` | built by rel11; `make check-views` not run there |
-| C | `build/rmsc_c/views/` | `make views-c` | not built by rel11; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
+| A | `build/rmsc/views/` | `make views` | built; `make check-views`: 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps at slow, typical and fast |
+| B | `build/rmsc_b/views/` | `make views-b` | built; `make check-views`: 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps |
+| C | `build/rmsc_c/views/` | `make views-c` | not built by rel11 or rel12; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
 
 ## Documents
 
