@@ -286,7 +286,7 @@ figures of the last run are in *rmsc Runs*, *Record: Stepping C*: in run
 c-2 the port registers' mean was 2.446 ns against A's 2.470 ns, but its
 output port buffers had been downsized and its port arcs were not within
 30 ps of A's, so c-2's views are not a drop-in replacement for A's.
-Builds rel11 and rel12 did not reach a final database of stepping C
-within their sessions, so no later views of C exist. Until a run of
+Builds rel11 and rel12 did not reach a final database of stepping C,
+so no later views of C exist. Until a run of
 stepping C passes that comparison, the chip must time stepping C from
 its own views.

@@ -24,7 +24,7 @@ build's share of the cores.
 
 Stepping C's job was stopped by hand at 18:13 in its third ECO session
 (``eco_shift_slow``), since its three remaining sessions, finish, views,
-checks and sign-off could not end before the session had to land, and
+checks and sign-off could not end before this record had to be written, and
 commit 2f40b25 changes its ECO stage (the clock session). Build rel12
 therefore has no final database of stepping C either, and the fix of
 d6e9259 for the last session's clock wires was not reached. make went on
