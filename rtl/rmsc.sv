@@ -65,6 +65,7 @@ module rmsc
   // ==========================================================================
 
   logic core_reset_n;
+  logic core_reset_sampled_n;
   logic core_reset_delayed_n;
   logic axil_reset_n;
   logic axil_reset_delayed_n;
@@ -77,6 +78,7 @@ module rmsc
     .reset_in_n      (rst_n),
     .test_mode       (test_mode),
     .reset_n         (core_reset_n),
+    .reset_sampled_n (core_reset_sampled_n),
     .reset_delayed_n (core_reset_delayed_n)
   );
 
@@ -85,6 +87,7 @@ module rmsc
     .reset_in_n      (axil_rst_n),
     .test_mode       (test_mode),
     .reset_n         (axil_reset_n),
+    .reset_sampled_n (),
     .reset_delayed_n (axil_reset_delayed_n)
   );
 
@@ -94,6 +97,7 @@ module rmsc
     .reset_in_n      (rst_n | axil_rst_n),
     .test_mode       (test_mode),
     .reset_n         (divider_reset_n),
+    .reset_sampled_n (),
     .reset_delayed_n ()
   );
 
@@ -189,6 +193,7 @@ module rmsc
   rmsc_in u_in (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .reset_sampled_n  (core_reset_sampled_n),
     .reset_delayed_n  (core_reset_delayed_n),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),

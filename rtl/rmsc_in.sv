@@ -7,6 +7,7 @@ module rmsc_in
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    reset_sampled_n,
   input  logic                    reset_delayed_n,
 
   // Pixel input
@@ -228,17 +229,23 @@ module rmsc_in
   logic                    close_now;
   logic [ROW_BITS-1:0]     start_row;
   logic [2:0]              start_buffer;
+  logic [DISCARD_BITS-1:0] period_clocks;
   logic [DISCARD_BITS-1:0] period_six;
   logic [DISCARD_BITS-1:0] discard_load;
 
-  assign flush_start  = flushing & (flush_count != 3'(FLUSH_ROWS)) & (since_start == line_period);
-  assign flush_done   = flushing & (flush_count == 3'(FLUSH_ROWS)) & (since_start == line_period);
-  assign row_start    = frame_start | line_start | flush_start;
-  assign start_row    = frame_start ? '0 : row_index;
-  assign start_buffer = frame_start ? '0 : buffer_next;
-  assign close_now    = abort_pending & !slot_valid;
-  assign period_six   = DISCARD_BITS'(line_period) * DISCARD_BITS'(DISCARD_PERIODS);
-  assign discard_load = (period_six == '0) ? '0 : period_six - 1'b1;
+  assign flush_start   = flushing & (flush_count != 3'(FLUSH_ROWS)) & (since_start == line_period);
+  assign flush_done    = flushing & (flush_count == 3'(FLUSH_ROWS)) & (since_start == line_period);
+  assign row_start     = frame_start | line_start | flush_start;
+  assign start_row     = frame_start ? '0 : row_index;
+  assign start_buffer  = frame_start ? '0 : buffer_next;
+  assign close_now     = abort_pending & !slot_valid;
+
+  // line_period holds the period less one, the count at the next row's
+  // start. It is zero until a period has been measured, and then nothing
+  // is discarded.
+  assign period_clocks = DISCARD_BITS'(line_period) + 1'b1;
+  assign period_six    = (line_period == '0) ? '0 : period_clocks * DISCARD_BITS'(DISCARD_PERIODS);
+  assign discard_load  = (period_six == '0) ? '0 : period_six - 1'b1;
 
   // Reset leaves the block discarding with an expired count, so input is
   // ignored without an error until the first acceptable pix_sof.
@@ -506,7 +513,9 @@ module rmsc_in
   // cycle wins over the clear.
   logic [3:0] status_set;
   logic [3:0] clear_now;
+  logic       busy_start;
   logic       busy_end;
+  logic       count_step;
 
   always_comb begin
     status_set           = '0;
@@ -515,7 +524,40 @@ module rmsc_in
     status_set[BLANKING] = blanking_error;
     status_set[FLUSH]    = flush_error;
     clear_now            = aclk_rise_next ? 4'd0 : status_clear;
+    busy_start           = frame_start;
     busy_end             = out_eof | (close_now & !output_started);
+    count_step           = out_eof & out_valid;
+  end
+
+  // Event stages
+  // The events come from registers that rst_n clears asynchronously. They
+  // pass two flip-flops without a reset, and the registers below take them
+  // only while the synchroniser's output, sampled once, is high. An event
+  // caught in the edge of an assertion is thus held until the delayed reset
+  // clears the registers, and a read sees their value before the reset or
+  // their reset value.
+  logic [3:0] status_set_first;
+  logic [3:0] status_set_second;
+  logic [3:0] clear_first;
+  logic [3:0] clear_second;
+  logic       busy_start_first;
+  logic       busy_start_second;
+  logic       busy_end_first;
+  logic       busy_end_second;
+  logic       count_step_first;
+  logic       count_step_second;
+
+  always_ff @(posedge clk) begin
+    status_set_first  <= status_set;
+    status_set_second <= status_set_first;
+    clear_first       <= clear_now;
+    clear_second      <= clear_first;
+    busy_start_first  <= busy_start;
+    busy_start_second <= busy_start_first;
+    busy_end_first    <= busy_end;
+    busy_end_second   <= busy_end_first;
+    count_step_first  <= count_step;
+    count_step_second <= count_step_first;
   end
 
   always_ff @(posedge clk) begin
@@ -523,16 +565,16 @@ module rmsc_in
       core_status      <= '0;
       core_busy        <= 1'b0;
       core_frame_count <= '0;
-    end else begin
-      core_status <= (core_status & ~clear_now) | status_set;
+    end else if (reset_sampled_n) begin
+      core_status <= (core_status & ~clear_second) | status_set_second;
 
-      if (frame_start) begin
+      if (busy_start_second) begin
         core_busy <= 1'b1;
-      end else if (busy_end) begin
+      end else if (busy_end_second) begin
         core_busy <= 1'b0;
       end
 
-      if (out_eof & out_valid) begin
+      if (count_step_second) begin
         core_frame_count <= core_frame_count + 1'b1;
       end
     end

@@ -61,6 +61,10 @@ module rmsc_regs (
   logic        write_accept;
   logic        write_mapped;
   logic        bvalid;
+  logic        load_request;
+  logic        load_ready;
+  logic        load_accept;
+  logic        load_response;
   logic        read_request;
   logic        read_ready;
   logic        read_accept;
@@ -107,6 +111,28 @@ module rmsc_regs (
       s_axil_bresp <= RESPONSE_OKAY;
     end else if (write_accept) begin
       s_axil_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
+    end
+  end
+
+  // Load enables
+  // CTRL, EPSILON and the STATUS clear load on copies of the write flags
+  // that have no asynchronous reset, so an assertion of axil_rst_n reaches
+  // neither their load enables nor their data near an aclk edge. While
+  // reset_n is high the copies equal the port's flags.
+  assign load_ready  = load_request & reset_delayed_n;
+  assign load_accept = load_ready & s_axil_awvalid & s_axil_wvalid;
+
+  always_ff @(posedge aclk) begin
+    load_request <= s_axil_awvalid & s_axil_wvalid & !load_ready & !load_response;
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!reset_delayed_n) begin
+      load_response <= 1'b0;
+    end else if (load_accept) begin
+      load_response <= 1'b1;
+    end else if (s_axil_bready) begin
+      load_response <= 1'b0;
     end
   end
 
@@ -191,7 +217,7 @@ module rmsc_regs (
     if (!reset_delayed_n) begin
       ctrl_bypass <= 1'b0;
       ctrl_phase  <= 3'd0;
-    end else if (write_accept && write_word == WORD_CTRL && s_axil_wstrb[0]) begin
+    end else if (load_accept && write_word == WORD_CTRL && s_axil_wstrb[0]) begin
       ctrl_bypass <= s_axil_wdata[0];
       ctrl_phase  <= s_axil_wdata[3:1];
     end
@@ -201,7 +227,7 @@ module rmsc_regs (
   always_ff @(posedge aclk) begin
     if (!reset_delayed_n) begin
       epsilon <= EPSILON_RESET;
-    end else if (write_accept && write_word == WORD_EPSILON) begin
+    end else if (load_accept && write_word == WORD_EPSILON) begin
       if (s_axil_wstrb[0]) begin
         epsilon[7:0] <= s_axil_wdata[7:0];
       end
@@ -213,7 +239,7 @@ module rmsc_regs (
 
   // STATUS clear pulse
   always_ff @(posedge aclk) begin
-    if (write_accept && write_word == WORD_STATUS && s_axil_wstrb[0]) begin
+    if (load_accept && write_word == WORD_STATUS && s_axil_wstrb[0]) begin
       status_clear <= s_axil_wdata[3:0];
     end else begin
       status_clear <= 4'd0;

@@ -7,6 +7,7 @@ module rmsc_rst_sync (
   input  logic reset_in_n,
   input  logic test_mode,
   output logic reset_n,
+  output logic reset_sampled_n,
   output logic reset_delayed_n
 );
 
@@ -29,7 +30,8 @@ module rmsc_rst_sync (
   // Delayed copy
   // These two flip-flops have no asynchronous reset, so the delayed reset
   // both asserts and releases at a clock edge. It drives synchronous resets
-  // of registers that the other clock domain reads.
+  // of registers that the other clock domain reads, and the output of the
+  // first holds those registers' updates in the cycle before.
   always_ff @(posedge clk) begin
     delay_first_n  <= second_n;
     delay_second_n <= delay_first_n;
@@ -37,6 +39,7 @@ module rmsc_rst_sync (
 
   // Test bypass
   assign reset_n         = test_mode ? 1'b1 : second_n;
+  assign reset_sampled_n = test_mode ? 1'b1 : delay_first_n;
   assign reset_delayed_n = test_mode ? 1'b1 : delay_second_n;
 
 endmodule
