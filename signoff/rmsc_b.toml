@@ -2,7 +2,7 @@
 # rmsc_b.toml : sign-off configuration of rmsc, stepping B
 # ===========================================================================
 
-include = ["signoff/rmsc.limits.toml", "signoff/rmsc.power.toml"]
+include = ["signoff/rmsc_b.limits.toml", "signoff/rmsc.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -28,12 +28,6 @@ sdc = ["constraints/rmsc_b_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rmsc_b_shift.sdc"]
-
-# Stepping B hold uncertainty, in every mode. The 0.8 ns transition limit
-# is set in the constraints, since the locked 1.2 ns can't be set again here.
-[[timing.clock]]
-name = "*"
-uncertainty_ns = [0.06, 0.3]
 
 # Scan is in stepping A's netlist too: functional mode compares
 [[inserted]]
