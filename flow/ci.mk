@@ -27,7 +27,7 @@ model-tests:
 	python3 -m unittest discover -s tests/model
 	python3 tests/gen_cases.py --check
 
-# Unit benches of the register file and the solver lanes
+# Unit benches of the register file, the input unit and the solver lanes
 unit-tests:
 	@mkdir -p $(UNIT_DIR)
 	verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/regs --top-module regs_tb -o regs_tb \
@@ -35,6 +35,10 @@ unit-tests:
 	    $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v > $(UNIT_DIR)/regs_build.log
 	$(UNIT_DIR)/regs/regs_tb | tee $(UNIT_DIR)/regs.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/regs.log
+	verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/in --top-module in_tb -o in_tb \
+	    rtl/rmsc_pkg.sv rtl/rmsc_in.sv tests/unit/in_tb.sv > $(UNIT_DIR)/in_build.log
+	$(UNIT_DIR)/in/in_tb | tee $(UNIT_DIR)/in.log | grep "passed,"
+	grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/in.log
 	verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/solver --top-module solver_tb -o solver_tb \
 	    -GDIV_QBITS=$(DIV_QBITS) rtl/rmsc_pkg.sv rtl/rmsc_div.sv rtl/rmsc_solver.sv tests/unit/solver_tb.sv \
 	    > $(UNIT_DIR)/solver_build.log
