@@ -7,14 +7,14 @@ VERILATOR_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_DIR          := build/unit
 
-.PHONY: ci model-tests unit-tests xcheck test-xcheck scan-flush test-scan-flush signoff-function signoff-early
+.PHONY: ci model-tests unit-tests xcheck test-xcheck xcheck-edge test-xcheck-edge scan-flush test-scan-flush signoff-function signoff-early
 
 # Every step runs; the summary line counts them and make fails on any miss
 ci:
 	@mkdir -p build
 	@rm -f build/ci.results
-	@for step in model-tests unit-tests xcheck test-xcheck signoff-function ci-flow test-check-floorplan scan-flush \
-	    test-scan-flush signoff-early; do \
+	@for step in model-tests unit-tests xcheck test-xcheck xcheck-edge test-xcheck-edge signoff-function ci-flow \
+	    test-check-floorplan scan-flush test-scan-flush signoff-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> build/ci.results; \
 	    else echo "$$step failed" >> build/ci.results; fi; \
 	done
@@ -69,6 +69,34 @@ test-xcheck: $(XCHECK_DIR)/sim $(XCHECK_CASE)
 	vvp -n $(XCHECK_DIR)/sim +no_reset > $(XCHECK_DIR)/no_reset.log
 	! grep -q "^[0-9]* passed, 0 failed" $(XCHECK_DIR)/no_reset.log
 	grep -q "unknown control output" $(XCHECK_DIR)/no_reset.log
+
+# Reset assertion at a clock edge, on the synthesised netlist
+EDGE_NETLIST ?= $(SYNTH_NETLIST)
+EDGE_DIR     := build/xcheck_edge
+EDGE_TB      := tests/xcheck/rmsc_reset_edge_tb.sv
+
+$(EDGE_DIR)/sim: $(EDGE_NETLIST) $(EDGE_TB) $(KIT_MODELS)
+	@mkdir -p $(EDGE_DIR)
+	iverilog -g2012 -DFUNCTIONAL -o $@ -s rmsc_reset_edge_tb $(EDGE_NETLIST) $(EDGE_TB) $(KIT_MODELS) \
+	    > $(EDGE_DIR)/compile.log 2>&1
+
+xcheck-edge: $(EDGE_DIR)/sim $(XCHECK_CASE)
+	vvp -n $(EDGE_DIR)/sim | tee $(EDGE_DIR)/run.log | grep "passed,"
+	grep -q "^[0-9]* passed, 0 failed" $(EDGE_DIR)/run.log
+
+# The bench must fail one edge after the delayed reset samples the unknown,
+# and on the netlist with both load paths put back on the asynchronous reset
+test-xcheck-edge: $(EDGE_DIR)/sim $(XCHECK_CASE)
+	vvp -n $(EDGE_DIR)/sim +late_check > $(EDGE_DIR)/late.log
+	! grep -q "^[0-9]* passed, 0 failed" $(EDGE_DIR)/late.log
+	grep -q "delayed reset x" $(EDGE_DIR)/late.log
+	sed -e '/load_request\$$_DFF_P_/,/);/s/\.RESET_B([^)]*)/.RESET_B(reset_n)/' \
+	    -e '/\.Q(count_step_second)/!s/(count_step_second)/(count_step)/' $(EDGE_NETLIST) > $(EDGE_DIR)/mutant.v
+	iverilog -g2012 -DFUNCTIONAL -o $(EDGE_DIR)/mutant_sim -s rmsc_reset_edge_tb $(EDGE_DIR)/mutant.v $(EDGE_TB) \
+	    $(KIT_MODELS) > $(EDGE_DIR)/mutant_compile.log 2>&1
+	vvp -n $(EDGE_DIR)/mutant_sim > $(EDGE_DIR)/mutant.log
+	grep -q "EPSILON write, pix_sof at E+0: EPSILON .* E+0, delayed reset 1" $(EDGE_DIR)/mutant.log
+	grep -q "frame end: FRAME_COUNT .* E+0, delayed reset 1" $(EDGE_DIR)/mutant.log
 
 # Scan flush through every chain of the stitched netlist
 SCAN_ODB  ?= $(BUILD_DIR)/stitched.odb
