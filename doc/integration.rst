@@ -55,8 +55,8 @@ The readout must keep the rules of section 4.1 of *rmsc Specification*:
 - every line of a frame of the same width, a multiple of 8 in 32..1920;
 - a height that is a multiple of 4 in 16..1280;
 - at least 64 clocks of line blanking;
-- at least 6 line periods of frame blanking, during which the block makes
-  its five flush rows.
+- the next ``pix_sof`` more than 6 line periods after the ``pix_sol`` of the
+  frame's last line, which leaves the block time for its five flush rows.
 
 A broken rule sets a STATUS bit, and the block closes its output frame and
 waits for a later frame (section 4.3 of *rmsc Specification*).
@@ -97,9 +97,11 @@ TopMetal2 grid up to the crossings.
 
 Scan shift mode sets ``scan_en`` and ``test_mode`` high and runs ``clk`` at
 25 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
-``test_mode`` holds the register-clock gate on, holds both reset
-synchronisers released and disables every SRAM. ``test_mode`` must be low in
-functional operation.
+``test_mode`` holds the register-clock gate on, holds the outputs of both
+reset synchronisers released and disables every SRAM. The synchronisers' own
+flip-flops are scan flip-flops on the chains and are cleared from the reset
+pins, so ``rst_n`` and ``axil_rst_n`` must be held high during shift.
+``test_mode`` must be low in functional operation.
 
 8. Hand-off Views
 =================

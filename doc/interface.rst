@@ -78,9 +78,12 @@ Offset   Name          Access  Reset        Fields
 
 Unused bits read 0 and ignore writes. CTRL and EPSILON reset with
 ``axil_rst_n``; STATUS and FRAME_COUNT live in the core and reset with
-``rst_n``. BUSY is high from an accepted ``pix_sof`` to the frame's
-``out_eof``. CTRL and EPSILON reach the core only at ``pix_sof`` (section 5.1
-of *rmsc Specification*).
+``rst_n``. BUSY rises three ``clk`` cycles after the edge that samples an
+accepted ``pix_sof`` and falls three ``clk`` cycles after the frame's
+``out_eof``. For a frame aborted before its first output row, BUSY falls
+within 1,000 clocks of the error. FRAME_COUNT steps three ``clk`` cycles after
+the frame's ``out_eof``. CTRL and EPSILON reach the core only at ``pix_sof``
+(section 5.1 of *rmsc Specification*).
 
 A write honours WSTRB byte by byte. A write to ID, FRAME_COUNT or to BUSY
 changes nothing and responds OKAY. An access to any other offset (0x014 and
@@ -103,8 +106,11 @@ independent, and if they address one register the read returns the value
 before the write.
 
 A write of ones to STATUS that is accepted at a rising edge of ``aclk``
-clears the errors caused by input pairs sampled before that edge. An error
-caused by an input pair sampled at that edge or later stays set.
+reaches the register three ``clk`` cycles later, so a read accepted at the
+next ``aclk`` edge still returns the bits before the clear. The write
+clears the errors caused by input pairs sampled before that edge (a gap is
+caused by the first sample with ``pix_valid`` low). An error caused by an
+input pair sampled at that edge or later stays set.
 
 4. Resets
 =========
@@ -125,8 +131,10 @@ Event                       Behaviour
                             AWREADY, WREADY, ARREADY, BVALID and RVALID are
                             low; the core keeps its shadow copy and runs on
 ``axil_rst_n`` released     the AXI4-Lite port accepts nothing for the first
-                            4 ``aclk`` cycles; an access presented in the
-                            first cycle after the release waits, is accepted
-                            in the fifth cycle and completes normally
+                            4 ``aclk`` cycles. Cycles are counted in rising
+                            edges of ``axil_clk`` after the release. An
+                            access presented before the first or the second
+                            of them is accepted at the fifth and completes
+                            normally
 both low                    ``axil_clk`` stops
 ==========================  ===================================================

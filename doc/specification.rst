@@ -212,8 +212,9 @@ The frame size is taken from the markers of each frame: W from its first
 line, H from the line count at ``pix_eof``.
 
 Line blanking (clocks with ``pix_valid`` low between ``pix_eol`` and the next
-``pix_sol``) is at least 64 clocks. Frame blanking, from ``pix_eof`` to the
-next ``pix_sof``, is at least 6 line periods.
+``pix_sol``) is at least 64 clocks. A line period, from one ``pix_sol`` to the
+next, is at most 65,536 clocks. The next frame's ``pix_sof`` comes more than 6
+line periods after the ``pix_sol`` of the frame's last line.
 
 4.2 Output
 ----------
@@ -229,9 +230,12 @@ from the rising edge of ``clk`` that samples the input pair at the ports to
 the rising edge at which the formatter samples the output pair. It is the
 same for every row, column and DIV_QBITS value, and the requirement is
 L <= 30.
-``out_valid`` is high for each pair of an output row and low otherwise;
+
+``out_valid`` is high for each pair of an output row and low otherwise.
 ``out_sof`` marks the first pair of row 0, ``out_sol`` and ``out_eol`` the
-first and last pair of each row, ``out_eof`` the last pair of row H-1.
+first and last pair of each row, and ``out_eof`` the last pair of row H-1.
+The markers are low on every other clock, except the closing ``out_eof`` of
+section 4.3.
 
 4.3 Errors
 ----------
@@ -249,18 +253,25 @@ SIZE        a line whose width differs from the first line's; a first line
             ``pix_eof`` that is not a multiple of 4 in 16..1280, or more
             than 1280 lines
 BLANKING    fewer than 64 clocks of line blanking
-FLUSH       a valid pair (``pix_sof`` included) during the five flush rows
+FLUSH       a valid pair (``pix_sof`` included) after ``pix_eof`` and no more
+            than 6 line periods after the last line's ``pix_sol``
 ==========  ===========================================================
 
-MARKER, SIZE and BLANKING abort the frame. The output row in progress, if
-any, completes at its normal length with unspecified values; the block then
-closes the output frame with one clock of ``out_eof`` while ``out_valid`` is
-low. If no output row had left yet, nothing is sent. A FLUSH error leaves the
-frame being flushed intact: its rows and ``out_eof`` leave normally.
+MARKER, SIZE and BLANKING abort the frame. If the last input row that began
+before the error is row 5 or later, its output row completes at its normal
+length with unspecified values, and the block then closes the output frame
+with one clock of ``out_eof`` while ``out_valid`` is low. Otherwise nothing is
+sent. The closing ``out_eof`` comes at the later of 4 clocks after the last
+pair of the completed row and 28 clocks after the error. A FLUSH error leaves
+the frame being flushed intact: its rows and ``out_eof`` leave normally.
 
 After any error the block discards input until a ``pix_sof`` that comes at
-least 6 line periods after the error. An earlier ``pix_sof`` is discarded
-without a further error. FRAME_COUNT counts only frames that end normally.
+least 6 line periods after the error. The line period is the last one
+measured since ``rst_n`` was released, and before the first is measured there
+is no minimum. After an error in a frame's first line, a ``pix_sof`` less than
+964 clocks after that line's ``pix_sol`` is also discarded. A discarded
+``pix_sof`` sets no further error. FRAME_COUNT counts only frames that end
+normally.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -298,28 +309,51 @@ divider             ``rst_n`` OR ``axil_rst_n``     ``rmsc_clkdiv`` only
 
 ``aclk`` therefore runs whenever either reset pin is released and stops only
 while both are low. Registers that the other domain reads (CTRL and EPSILON
-into the core; STATUS and FRAME_COUNT into the register file) and the logic
-that writes them take a synchronous reset from the synchroniser's output
-delayed by two more flip-flops of their own clock, so that the asynchronous
+into the core; STATUS and FRAME_COUNT into the register file) take a
+synchronous reset from the synchroniser's output delayed by two more
+flip-flops of their own clock, and their load enables and data come only
+from flip-flops that change at that clock's edges, so that an asynchronous
 assertion never reaches them near a clock edge. The same delayed reset holds
 the AXI4-Lite ready signals low and gates the shadow load of 5.1.
+
+In the register file, CTRL, EPSILON and the STATUS clear load on copies of
+the write handshake flags that have no asynchronous reset. While the
+synchroniser's output is high the copies equal the port's flags, so a
+register changes exactly at the edge that accepts its write. When
+``axil_rst_n`` falls near that edge, the write is taken whole or not at all.
+
+In the core, the events that set and clear STATUS, raise and drop BUSY and
+step FRAME_COUNT come from registers that ``rst_n`` clears asynchronously.
+They pass two flip-flops without a reset, and the three registers change
+only while the synchroniser's output, delayed by one flip-flop, is high. An
+event caught at the edge of an assertion is then held until the delayed
+reset clears the registers, and a read returns their value before the reset
+or their reset value. STATUS, BUSY and FRAME_COUNT follow their events by
+two more ``clk`` cycles than a direct load would. The STATUS clear passes the
+same two stages, so the clear rule of *rmsc Interface*, section 3, holds.
 
 Because ``aclk`` stops while both reset pins are low, the delayed reset can
 keep its released value over the stop and act only from the third ``aclk``
 edge after ``axil_rst_n`` is released. The AXI4-Lite handshake flip-flops
 (the request and response flags) therefore reset asynchronously from the
-synchroniser's output, and a transfer is taken only when its ready is also
-driven at the port. The core is in reset over such a stop and until
-``aclk`` has run for several cycles, so the late reset of CTRL and EPSILON
-never reaches a shadow load.
+synchroniser's output, and a transfer is accepted at the port only when its
+ready is also driven there. The copies of the write flags have no such
+reset and can keep a stale value over the stop, so in the first two
+``aclk`` cycles after such a release CTRL and EPSILON can load a write that
+the port does not accept. The delayed reset returns them to their reset
+values at the third and fourth edges, before the port accepts a read. The
+core is in reset over such a stop and until ``aclk`` has run for several
+cycles, so neither value reaches a shadow load.
 
 5.1 Shadow Copy
 ---------------
 
 The core copies CTRL and EPSILON at every accepted ``pix_sof``, only while
 the register file is out of reset, and uses the copy for the whole frame.
-The copy resets to CTRL = 0 and EPSILON = 0x0010 with ``rst_n`` and keeps its
-value while ``axil_rst_n`` is low.
+A write accepted at or before the ``clk`` edge that samples ``pix_sof`` reaches
+that frame, and a later one does not. The copy resets to CTRL = 0 and
+EPSILON = 0x0010 with ``rst_n`` and keeps its value while ``axil_rst_n`` is
+low.
 
 5.2 Modes
 ---------
@@ -328,9 +362,11 @@ value while ``axil_rst_n`` is low.
 Mode     scan_en     test_mode     Clock
 =======  ==========  ============  ==========================================
 func     0           0             ``clk`` 103 MHz
-shift    1           1             ``clk`` 25 MHz; the divider's gate is held
-                                   on, the resets are held released and every
-                                   SRAM's ``A_MEN`` is held low
+shift    1           1             ``clk`` 25 MHz, with the divider's gate
+                                   held on, the reset synchronisers' outputs
+                                   held released and every SRAM's ``A_MEN``
+                                   held low. ``rst_n`` and ``axil_rst_n``
+                                   must be held high during shift.
 =======  ==========  ============  ==========================================
 
 Every flip-flop is a scan flip-flop on one of eight chains, stitched by
@@ -779,9 +815,22 @@ and write paths have room.
 ==============
 
 The RTL is frozen at commit 8fcbfa0, whose change to the register file's
-reset answered the gate simulation of run route-q2-c. The runs since then
-implement that RTL unchanged. A later change to ``rtl/`` must name in its
-commit the report line, review finding or failing test that calls for it.
+reset answered the gate simulation of run route-q2-c. A later change to
+``rtl/`` must name in its commit the report line, review finding or failing
+test that calls for it. One change has been made since, at commit 0453b21,
+for two defects in every stepping:
+
+- The discard after an error (section 4.3) was six clocks short of 6 line
+  periods, because ``rmsc_in`` holds the line period less one and the
+  discard used that value as the period. A frame at 6 x (P - 1) clocks after
+  an error was taken. The unit testbench of ``rmsc_in`` shows the case.
+- An assertion of ``axil_rst_n`` reached the load enable of CTRL, EPSILON
+  and the STATUS clear through the handshake flags, and an assertion of
+  ``rst_n`` reached the loads of STATUS, BUSY and FRAME_COUNT through the
+  core's cleared state (section 5). A four-state simulation of the
+  synthesised netlist shows both.
+
+Build rel13 implements that RTL.
 
 12. Timing Closure
 ==================
