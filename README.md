@@ -176,9 +176,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's unit tests and the vector check, the unit benches of
-the register file and the solver lanes, a four-state Icarus simulation in
-which no control output may be unknown after reset (and which must fail
-when the block is never reset), `signoff run` for the lock, design,
+the register file, the input unit (discard after an error) and the solver
+lanes, a four-state Icarus simulation in which no control output may be
+unknown after reset (and which must fail when the block is never reset), a
+four-state simulation of the synthesised netlist with each reset pin
+unknown across the edge that loads a register read by the other clock
+domain (and its failure one edge later and on a netlist with the load path
+put back on the asynchronous reset), `signoff run` for the lock, design,
 bench, coverage and mutants, the flow through global placement and scan
 stitching with its floorplan and scan check (and that check's own failure
 on a rotated macro), a flush of every scan chain of the stitched netlist in
