@@ -6,12 +6,13 @@
 Record: Surviving Mutants
 ===========================
 
-``signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants``
-on the RTL with the register file's reset fix caught 26 of 30 mutants over
-all modules (bar 26) and 19 of 20 in control logic (bar 14), and coverage
-passed its three items (99.8% of lines, 98.4% of branches). Ten more mutants
-were set aside by the tool's rule (idle SRAM pins, unused reads, scan mode).
-Five survived:
+``signoff run signoff/rmsc.toml --only coverage,mutants`` on the RTL of
+commit 0453b21 caught 26 of 30 mutants over all modules (bar 26) and 19 of
+20 in control logic (bar 14), and coverage passed its three items (99.8% of
+lines, 98.1% of branches). Ten more mutants were set aside by the tool's
+rule (idle SRAM pins, unused reads, scan mode). Five survived, the same five
+changes that survived on the frozen RTL of commit 8fcbfa0, where the write
+flag's mutant was number 7:
 
 ==========  =====================================================  ===========================================
 Mutant      Change                                                 Reason it survives
@@ -19,7 +20,7 @@ Mutant      Change                                                 Reason it sur
 5           ``u_wint.pipeline_enable`` stuck at 1                  clock-gate enable held on: the white-plane
                                                                    registers also clock while idle, and no
                                                                    output changes; it costs power only
-7           ``u_regs.write_request`` never reset                   the request flag is loaded at every edge,
+29          ``u_regs.write_request`` never reset                   the request flag is loaded at every edge,
                                                                    and ``reset_delayed_n`` and ``reset_n``
                                                                    keep it off the port until the fifth cycle
                                                                    after the release, so its reset shows at
@@ -38,6 +39,6 @@ Mutant      Change                                                 Reason it sur
 ==========  =====================================================  ===========================================
 
 Mutant 24 was answered by a better test (the ``contrast`` frame in the
-numerics run), which did not catch it. Mutant 7 is equivalent: no input
+numerics run), which did not catch it. Mutant 29 is equivalent: no input
 sequence makes the design differ. The others change power or sub-cycle
 timing, which the bench does not observe.
