@@ -85,6 +85,10 @@ ct-3a         2          ECO (C)   not read  not read  0          0 (dr)   41,59
 ct-3b         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
 ct-3c         2          ECO (C)   not read  not read  0          0 (dr)   41,591    53.09%
 ct-4          2          ECO (C)   -0.109    not read  0          0 (dr)   41,591    53.09%
+rel13-a       2          GDS       +0.138    0.000     0          running  41,569    not read
+rel13-b       2          GDS (B)   not read  not read  0          running  41,569    not read
+rel13-c       2          route C   stopped   stopped   not read   stopped  41,569    not read
+ct-5          2          route C   -0.442    -5.075    not read   running  41,569    not read
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -137,7 +141,12 @@ hand in its third ECO session (*Record: Release 1.1 Build (rel12)*).
 ct-3a to ct-3c and ct-4 are
 stepping C's first ECO session and clock session on build rel12's routed
 database of C, with the balancing changes of *Record: Stepping C*,
-section 7 (ct-4's setup on the clock session's estimate). "dr"
+section 7 (ct-4's setup on the clock session's estimate). rel13-a,
+rel13-b and rel13-c are the three steppings built from the RTL of commit
+0453b21 (rel13-a's setup from ``make timing-figures``; the DRC of rel13-a and
+rel13-b was still running when the table was written), and ct-5 is C's
+routing stage again with ``flow/route_c.tcl`` (its figures after the
+repair on the global routes) (*Record: Release 1.2 Build (rel13)*). "dr"
 marks the router's own count.
 
 2. Records
@@ -158,5 +167,6 @@ release, *Record: Corrections to Release 1.0* for b-fix-t2, clock-t3 to
 clock-t5 and det1, *Record: Stepping C* for tree-t1 to tree-t5, runs
 c-1 to c-3 and trials ct-1 to ct-4, and *Record: Release 1.1 Build
 (rel11)* and *Record: Release 1.1 Build (rel12)* for the release 1.1
-builds. The mutants that the
+builds, and *Record: Release 1.2 Build (rel13)* for the build of the
+mended RTL and trial ct-5. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

@@ -22,38 +22,43 @@ logic in the centre column.
 
 ## Status
 
-Release 1.1 of steppings A and B is build rel12 (*Record: Release 1.1
-Build (rel12)*): `make -k -j3 signoff` from an empty build folder at
-commit d6e9259, on a new machine.
+Commit 0453b21 mends two defects of the RTL, found in every stepping: the
+discard after an error ended 6 clocks short of 6 line periods, and a reset
+assertion could reach the load enables and data of the registers that the
+other clock domain reads (*rmsc Specification*, section 11). Each has a
+test in CI that fails on the RTL before the mend. Build rel13 (*Record:
+Release 1.2 Build (rel13)*) is steppings A and B from the mended RTL, by
+the flow from an empty build folder at commit f2c6504. It is not signed
+off yet:
 
-- Stepping A: **SIGNOFF PASS** (`signoff/rmsc.toml`, 29 checks), recorded
-  in `runs/signoff.csv`, and `signoff run --release` passed (30 checks).
-  Every recorded figure equals build rel11's.
-- Stepping B: **SIGNOFF PASS** (`signoff/rmsc_b.toml`, 30 checks),
-  recorded, and `signoff run --release` passed (31 checks). Every recorded
-  figure equals build rel11's.
-- Stepping C: not signed off. Its job in rel12 was stopped by hand in its
-  third ECO session, since it could not end before this release had to
-  be recorded and commit 2f40b25 changes its ECO stage. C's last sign-off
-  is still run c-2's: SIGNOFF FAIL on electrical, 29 checks passed.
+- Stepping A (rel13): **SIGNOFF FAIL** on the clocks check alone
+  with 26 checks passed and DRC still running when this was written. Two register clock pins read
+  224 and 185 ps at the typical corner against 150 ps. Both hang on one
+  leaf buffer, an `sg13g2_buf_4` about 300 um from the farther register.
+  Sized to `sg13g2_buf_16` on the same extraction they read 128 and 44 ps,
+  but that ECO has not been run.
+- Stepping B (rel13): its recorded sign-off, now with stepping B's own
+  locked limits, was still running. The clocks check fails on the same
+  two pins, since B keeps A's clock tree; the 26 other checks that had
+  ended passed, slack at 60 ps of hold uncertainty on every clock and
+  electrical at 0.8 ns among them.
+- Stepping C: not signed off. In rel13 its routing stage stopped with
+  GRT-0229, an underflow of the global router's edge usage after the
+  setup repair removed buffers. Commit f84a25a routes C without buffer
+  removal in that repair, and trial ct-5 got past the stop.
 
-Release 1.0 (stepping A by run route-q2-i, stepping B by run b-q2-i, both
-SIGNOFF PASS and released) is replaced by release 1.1 for A and B: their
-flow changed in three ways that change their databases.
-
-- Global placement made five tie cells in an order set by memory
-  addresses, so two builds of one commit differed from detailed routing
-  on; it now repeats (*Record: Corrections to Release 1.0*, section 3).
-  Builds rel11 and rel12, on two machines, gave the same recorded figures.
-- Stepping B's ECO locks stepping A's cells during the hold repair, which
-  had let the placer move five of them (section 1 of that record).
-- The hand-off timing models are written from each corner's parasitics
-  (the slow and fast models had been written from the nominal ones).
-
-In rel12 every target of A and B ran inside the one make, `make
-check-views` among them. The release runs, which must follow the recorded
-ones, were started by hand with the targets' commands while make was
-still running other targets.
+Release 1.1 (build rel12, commit d6e9259) stays the last signed-off and
+released layout of steppings A and B: both gave SIGNOFF PASS and passed
+`signoff run --release` (*Record: Release 1.1 Build (rel12)*). It
+implements the RTL before commit 0453b21, with both defects, and is to be
+replaced by steppings A and B of the mended RTL once they pass. Release
+1.1 had replaced release 1.0 (runs route-q2-i and b-q2-i) for three flow
+changes: global placement that repeats, stepping B's ECO with stepping A's
+cells locked, and timing models written from each corner's parasitics.
+Stepping B's sign-off now reads stepping B's own locked limits (60 ps of
+hold uncertainty on every clock and 0.8 ns transitions); release 1.1's B
+figures were measured at those margins only because B's constraints set
+them.
 
 Stepping C's figures below are run c-2's (from route-q2-i's stitched
 database through GDS, *Record: Stepping C*) unless a build or trial is
@@ -97,36 +102,39 @@ Open points and known weaknesses:
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: steppings A and B from build rel12 (commit d6e9259),
-stepping C from run c-2 unless a build or trial is named.
+Figures and runs: steppings A and B from build rel13 (commit f2c6504,
+the mended RTL), with build rel12's (release 1.1, commit d6e9259) named
+where rel13's were not read; stepping C from run c-2 unless a build or
+trial is named. rel13's sign-off runs had not ended when this table was
+written.
 Figures marked (own) are the project's checks (`make timing-figures` for
 A, `make hold-area-b` for B, `make check-clock-c`, `make
 compare-models-c`, `make power-breakdown` and the ECO stage's slew report
 for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (rel12) | Stepping B (rel12) | Stepping C (c-2; builds and trials where named) |
+| Target | Requirement | Stepping A (rel13) | Stepping B (rel13) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks; release run passes | PASS, 30 checks; release run passes | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1201 ns | +0.1142 ns | +0.0381 ns (c-2) |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.168 / +0.107 / +0.032 ns, shift +0.231 / +0.121 / +0.049 ns at slow / typical / fast | func +0.209 / +0.117 / +0.051 ns, shift +0.230 / +0.117 / +0.051 ns | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
+| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps); every other check that had ended passed (DRC still running); rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 22 other checks passed, the rest still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.138 ns (own); slack passes | slack passes (60 ps hold uncertainty); figure not read | +0.0381 ns (c-2) |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.178 / +0.117 / +0.047 ns, shift +0.221 / +0.117 / +0.058 ns at slow / typical / fast (own) | slack passes at 60 ps on every clock (B's locked limits); figures not read | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
 | Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | 27 clocks (bench, c-2) |
-| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 1 net over 0.8 ns at slow, 0.807 ns (own) | electrical passes at 0.8 ns, worst 0.7925 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16; worst 68.8 ps | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.259 ns (sign-off's figure; own clock report 0.259 ns, sinks 2.380 to 2.639 ns); 0.200 ns typical, 0.166 ns fast (own) | 0.259 ns (sign-off's figure); tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns at slow, worst 0.794 ns (own) | electrical passes at 0.8 ns (B's locked limit) | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks fails: 2 of 6296 pins over, worst 223.99 ps (u_linebuf/capture_enable[4]); 128 ps with its leaf sized up (probe, own); rel12: 68.8 ps | clocks fails on the same pins (tree frozen) | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.266 ns (own clock report, sinks 2.332 to 2.597 ns); 0.209 ns typical, 0.162 ns fast (own) | tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
 | Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
 | Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
-| Workload power, typical corner | C: at most 54.5 mW | 64.19 mW (63.94 mW by class, own: tree 20.46) | 64.21 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; 53.09% at the start, 57.52% routed | frozen; 57.54% routed | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
-| Global-route overflow | none | 0 | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | clean | clean | clean (c-2) |
-| Static IR drop per rail | 2% of the block's 3% | 0.125% | 0.125% | 0.096% (c-2) |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; 104 of 21,443 points rest on random runs | rtl passes; equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 61 added, 0 resized, 0 moved: 0.118%; hold buffers 987.03 um2, 0.103% of cell area (own) | - |
-| Cells | planned 31,000, corrected to 41,500 | 41,591 synthesised | - | same synthesis |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14 | bench 14 of 14, coverage and mutants pass (c-2) |
-| Stage figures against sign-off | within 20 ps at each corner | within 1 ps in both modes at every corner (own against sign-off) | - | not compared |
-| SRAM read slack, slow corner | positive | +1.020 (`u_coef1`) to +2.054 ns (own) | - | setup passes (sign-off) |
+| Workload power, typical corner | C: at most 54.5 mW | power passes; figure not read in rel13 (rel12: 64.19 mW; 63.94 mW by class, own: tree 20.46) | not read (rel12: 64.21 mW) | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; utilisation not read in rel13 (rel12: 53.09% at the start, 57.52% routed) | frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
+| Global-route overflow | none | 0 (routing passes) | frozen | 0 (A's placement stage) |
+| DRC, LVS, antennas | clean, no waiver | LVS and antennas pass; DRC still running at the record | antennas pass; LVS and DRC still running at the record | clean (c-2) |
+| Static IR drop per rail | 2% of the block's 3% | ir passes; figure not read (rel12: 0.125%) | not read (rel12: 0.125%) | 0.096% (c-2) |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7 | equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | not read in rel13 (rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103%) | - |
+| Cells | planned 31,000, corrected to 41,500 | 41,569 synthesised | - | same synthesis |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14, coverage passes | bench 14 of 14, coverage and mutants pass (c-2) |
+| Stage figures against sign-off | within 20 ps at each corner | not compared in rel13 (rel12: within 1 ps) | - | not compared |
+| SRAM read slack, slow corner | positive | +1.124 (`u_coef0`) to +2.122 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
