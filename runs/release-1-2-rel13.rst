@@ -129,7 +129,7 @@ Every other check of stepping A's recorded run that had ended when this
 record was written passed: lock, design, size, bench, structure,
 placement, coverage, crossings, antenna, parasitics, electrical, slack,
 corners, equiv, grid, constrained, exceptions, sdc, macros, gatesim,
-power, routing, mutants, ir, rtl and lvs.
+power, routing, mutants, ir, rtl and lvs. Its DRC was still running.
 
 4. Stepping B
 =============
@@ -141,7 +141,8 @@ the same two pins as stepping A's, since stepping B keeps A's clock tree:
 lock, design, size, structure, bench, placement, parasitics, electrical
 (at 0.8 ns), equiv, slack (at 60 ps of hold uncertainty on every clock),
 crossings, corners, coverage, antenna, grid, constrained, exceptions, sdc,
-macros, gatesim and frozen.
+macros, gatesim, frozen, power, mutants, routing, ir, rtl and lvs. Its DRC
+was still running.
 
 5. Stepping C
 =============

@@ -39,7 +39,7 @@ off yet:
   but that ECO has not been run.
 - Stepping B (rel13): its recorded sign-off, now with stepping B's own
   locked limits, was still running. The clocks check fails on the same
-  two pins, since B keeps A's clock tree; the 26 other checks that had
+  two pins, since B keeps A's clock tree; the 27 other checks that had
   ended passed, slack at 60 ps of hold uncertainty on every clock and
   electrical at 0.8 ns among them.
 - Stepping C: not signed off. In rel13 its routing stage stopped with
@@ -114,7 +114,7 @@ for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
 | Target | Requirement | Stepping A (rel13) | Stepping B (rel13) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps); every other check that had ended passed (DRC still running); rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 22 other checks passed, the rest still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
+| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps); every other check that had ended passed (DRC still running); rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 27 other checks passed, DRC still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
 | Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.138 ns (own); slack passes | slack passes (60 ps hold uncertainty); figure not read | +0.0381 ns (c-2) |
 | Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.178 / +0.117 / +0.047 ns, shift +0.221 / +0.117 / +0.058 ns at slow / typical / fast (own) | slack passes at 60 ps on every clock (B's locked limits); figures not read | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
@@ -127,7 +127,7 @@ for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 | Workload power, typical corner | C: at most 54.5 mW | power passes; figure not read in rel13 (rel12: 64.19 mW; 63.94 mW by class, own: tree 20.46) | not read (rel12: 64.21 mW) | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
 | Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; utilisation not read in rel13 (rel12: 53.09% at the start, 57.52% routed) | frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
 | Global-route overflow | none | 0 (routing passes) | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | LVS and antennas pass; DRC still running at the record | antennas pass; LVS and DRC still running at the record | clean (c-2) |
+| DRC, LVS, antennas | clean, no waiver | LVS and antennas pass; DRC still running at the record | LVS and antennas pass; DRC still running at the record | clean (c-2) |
 | Static IR drop per rail | 2% of the block's 3% | ir passes; figure not read (rel12: 0.125%) | not read (rel12: 0.125%) | 0.096% (c-2) |
 | RTL against netlist | proved or matched | rtl passes, 7 of 7 | equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
 | ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | not read in rel13 (rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103%) | - |
