@@ -125,11 +125,22 @@ after it. The release 1.1 layout (rel12) had no pin over 150 ps (worst
 grouped these two into one leaf. Why the builder took a pair 300 um apart
 into one leaf was not traced.
 
-Every other check of stepping A's recorded run that had ended when this
-record was written passed: lock, design, size, bench, structure,
-placement, coverage, crossings, antenna, parasitics, electrical, slack,
-corners, equiv, grid, constrained, exceptions, sdc, macros, gatesim,
-power, routing, mutants, ir, rtl and lvs. Its DRC was still running.
+The run also failed the goals check on the die area:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2/max: 4.5155e+06 (at most 4.5e+06)
+   SIGNOFF FAIL rmsc (not signed off): 27 passed; failed: clocks, goals
+
+The floorplan stage sizes the die from the synthesised cell area at 53%
+starting utilisation, and the mended RTL's synthesis gave a die of
+2,602.56 x 1,735.02 um, where the outline is fixed at the RTL freeze
+(2,596.80 x 1,731.24 um, 4.4957e6 um2). The floorplan must keep the
+frozen outline, which stepping C's slot needs as well. That change has not
+been made. The 27 other checks passed (DRC clean, power 63.95 mW, setup
++0.1383 ns, hold +0.0466 ns), and the run wrote its figures to
+``runs/signoff.csv``. Its DRC was still running.
 
 4. Stepping B
 =============

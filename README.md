@@ -31,8 +31,12 @@ Release 1.2 Build (rel13)*) is steppings A and B from the mended RTL, by
 the flow from an empty build folder at commit f2c6504. It is not signed
 off yet:
 
-- Stepping A (rel13): **SIGNOFF FAIL** on the clocks check alone
-  with 26 checks passed and DRC still running when this was written. Two register clock pins read
+- Stepping A (rel13): **SIGNOFF FAIL** on two checks, 27 passed,
+  recorded in `runs/signoff.csv`. The goals check fails on the die area
+  (4.5155e6 um2 against 4.5e6): the floorplan stage derived the outline
+  from the new synthesis (2,602.56 x 1,735.02 um) where it must keep the
+  outline fixed at the RTL freeze (2,596.80 x 1,731.24 um). The clocks
+  check fails as follows. Two register clock pins read
   224 and 185 ps at the typical corner against 150 ps. Both hang on one
   leaf buffer, an `sg13g2_buf_4` about 300 um from the farther register.
   Sized to `sg13g2_buf_16` on the same extraction they read 128 and 44 ps,
@@ -114,7 +118,7 @@ for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
 | Target | Requirement | Stepping A (rel13) | Stepping B (rel13) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps); every other check that had ended passed (DRC still running); rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 27 other checks passed, DRC still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
+| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps) and goals (die area 4.5155e6 um2, outline not the frozen one); 27 checks passed; rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 27 other checks passed, DRC still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
 | Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.138 ns (own); slack passes | slack passes (60 ps hold uncertainty); figure not read | +0.0381 ns (c-2) |
 | Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.178 / +0.117 / +0.047 ns, shift +0.221 / +0.117 / +0.058 ns at slow / typical / fast (own) | slack passes at 60 ps on every clock (B's locked limits); figures not read | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
@@ -124,10 +128,10 @@ for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 | Clock skew, slow corner | 0.30 ns (project's target) | 0.266 ns (own clock report, sinks 2.332 to 2.597 ns); 0.209 ns typical, 0.162 ns fast (own) | tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
 | Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
 | Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
-| Workload power, typical corner | C: at most 54.5 mW | power passes; figure not read in rel13 (rel12: 64.19 mW; 63.94 mW by class, own: tree 20.46) | not read (rel12: 64.21 mW) | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um; utilisation not read in rel13 (rel12: 53.09% at the start, 57.52% routed) | frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
+| Workload power, typical corner | C: at most 54.5 mW | 63.95 mW (rel12: 64.19 mW; 63.94 mW by class, own: tree 20.46) | not read (rel12: 64.21 mW) | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,602.56 x 1,735.02 um in rel13, not the frozen 2,596.80 x 1,731.24 um (goals fails); rel12: 53.09% at the start, 57.52% routed | frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
 | Global-route overflow | none | 0 (routing passes) | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | LVS and antennas pass; DRC still running at the record | LVS and antennas pass; DRC still running at the record | clean (c-2) |
+| DRC, LVS, antennas | clean, no waiver | clean | LVS and antennas pass; DRC still running at the record | clean (c-2) |
 | Static IR drop per rail | 2% of the block's 3% | ir passes; figure not read (rel12: 0.125%) | not read (rel12: 0.125%) | 0.096% (c-2) |
 | RTL against netlist | proved or matched | rtl passes, 7 of 7 | equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
 | ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | not read in rel13 (rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103%) | - |
