@@ -133,3 +133,81 @@ proc balance_routed_tree {} {
   return [format "clock balance: window %.3f to %.3f ns; %d delay cells added, %d chain buffers removed; sinks from %.3f to %.3f ns, %.3f to %.3f ns before" \
     $::window_start $::window_end $::delay_count $::removed_count $early $late $first_early $first_late]
 }
+
+# Slew at a clock pin, the worse edge, in ns
+proc pin_slew {iterm} {
+  set vertex [lindex [[sta_pin $iterm] vertices] 0]
+  set rise [$vertex slew_scenes_string rise [sta::scenes] max 0 4]
+  set fall [$vertex slew_scenes_string fall [sta::scenes] max 0 4]
+  expr {max($rise, $fall)}
+}
+
+# A leaf buffer whose register or SRAM clock pins read over the limit on
+# the extraction takes the next larger clock buffer, round by round, until
+# none is over or the largest is reached. In build rel13 the tree stage
+# had put an sg13g2_buf_4 at the centroid of a leaf 300 um across, which
+# left two capture registers of the line buffer at 224 ps at the typical
+# corner. Returns the number of steps taken.
+proc size_slow_leaves {limit} {
+  set cells $::env(CLOCK_BUFFERS)
+  set steps 0
+  for {set round 0} {$round < [llength $cells]} {incr round} {
+    sta::find_timing_cmd 0
+    set grown {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $cells] - 1} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          set worst [expr {max($worst, [pin_slew $iterm])}]
+        }
+      }
+      if {$worst > $limit} {
+        lappend grown [list $inst [lindex $cells [expr {$index + 1}]]]
+      }
+    }
+    if {[llength $grown] == 0} {
+      break
+    }
+    foreach entry $grown {
+      lassign $entry inst cell
+      replace_cell [$inst getName] $cell
+    }
+    incr steps [llength $grown]
+  }
+  return $steps
+}
+
+# Register and SRAM clock pins over the limit, worst first, as pairs of
+# pin name and slew
+proc slow_clock_pins {limit} {
+  sta::find_timing_cmd 0
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [net_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set slew [pin_slew $iterm]
+        if {$slew > $limit} {
+          lappend slow [list [get_full_name [sta_pin $iterm]] $slew]
+        }
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 1 $slow]
+}

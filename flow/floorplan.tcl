@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl : outline from the synthesised area, rows and tracks
+# floorplan.tcl : frozen outline, rows and tracks
 # ===========================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -101,19 +101,20 @@ foreach lib [$db getLibs] {
 }
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
+# The outline is fixed at the RTL freeze, so that a later netlist keeps the
+# die, the pins and the slot of every later stepping. The core is inset by
+# the margins, and the starting utilization follows the netlist.
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
-set aspect      $::env(CORE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-
-# Die width : height = aspect, core inset by the margins, h the core height:
-# aspect * h * h + (2 * aspect * margin_y - 2 * margin_x) * h = core area
-set linear      [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set die_width   [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
 set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {length step name} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    utl::error FLW 208 "$name $length um is not a whole number of sites or rows"
+  }
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -56,6 +56,10 @@ MIN_BUF_CELL_AND_PORTS  := sg13g2_buf_1 A X
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# Outline fixed at the RTL freeze: 3:2, long side south
+DIE_WIDTH               := 2596.80
+DIE_HEIGHT              := 1731.24
+# Targets of the floorplan check
 CORE_UTILIZATION        := 0.53
 CORE_ASPECT             := 1.5
 # Margins on the site and row grids
@@ -185,6 +189,10 @@ ECO_LIMIT_MARGIN        := 20
 # the first session balances the routed tree, 60 ps inside the skew
 # target of 0.30 ns for the changes that the later sessions make
 ECO_CLOCK_WINDOW        := 0.24
+# Clock-pin slew (ns) at the slow corner up to which the first session
+# sizes leaf buffers, about 105 ps at the typical corner against the
+# clocks check's 150 ps
+ECO_CLOCK_SLEW          := 0.16
 
 # ---------------------------------------------------------------------------
 # Finish
