@@ -56,8 +56,8 @@ The first review's findings are listed with their cover.
    * - DR6
      - outline from too small a cell area
      - serious
-     - outline computed by the floorplan script from the synthesised area with scan flops and the macros
-     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h), 57.52% (route-q2-i)
+     - outline sized from the synthesised area with scan flops and the macros, then fixed at the RTL freeze (the floorplan script takes DIE_WIDTH and DIE_HEIGHT)
+     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h), 57.52% (route-q2-i); the mended RTL in the frozen outline: 53.12% at the start (rel14)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious

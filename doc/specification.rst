@@ -385,8 +385,8 @@ and the divider's gate that makes ``aclk``. The forwarded clock
 ``aclk_fwd`` leaves at ``axil_clk`` from a leaf of the ``aclk`` branch, so
 that the AXI4-Lite port registers and the pin share one clock arrival.
 
-The tree is built in four steps by the clock tree stage, and balanced in a
-fifth by the ECO stage:
+The tree is built in four steps by the clock tree stage, and balanced and
+its slow leaves sized up in two more by the ECO stage:
 
 1. The tree builder makes leaves of at most 8 registers within 60 um (the
    kit's fanout limit of 8 binds clock nets too) and a trunk of
@@ -426,6 +426,15 @@ each), which the balancing of step 4 can lengthen but not shorten.
    long as the subtree's earliest sink, less that buffer's delay, stays
    inside the window. The window lies 60 ps inside the target for what the
    later sessions change.
+
+6. The same session then sizes up, one step at a time through
+   ``CLOCK_BUFFERS``, every leaf buffer with a register or SRAM clock pin
+   over 0.16 ns of slew at the slow corner on the extraction
+   (``ECO_CLOCK_SLEW``, about 105 ps at the typical corner against the
+   clocks check's 150 ps). Its report lists the pins still over. Build
+   rel13 had left an ``sg13g2_buf_4`` at the centroid of a line-buffer
+   capture leaf 300 um across, with 224 ps at the typical corner at its
+   far register.
 
 On route-q2-h's routed database this step added 2 delay cells and removed
 5 chain buffers, and after the session's route and extraction the sinks
@@ -616,21 +625,25 @@ ceiling of 62,000 holds.
 9. Floorplan
 ============
 
-The outline is computed by the floorplan script from the synthesised cell
-area with scan flip-flops and the macro area at 53% starting utilization,
-as a 3:2 rectangle with its long side to the south. The figures are those
-of the floorplan of run route-q2-f. The die is held by the locked outline
-goal (4,450,000 to 4,500,000 um2), so a synthesis that moves the cell area
-by more than about 1,200 um2 would move the outline out of it.
+The outline is a 3:2 rectangle with its long side to the south. It was
+sized from the synthesised cell area with scan flip-flops and the macro
+area at 53% starting utilization (run route-q2-f), and it is fixed at the
+RTL freeze, so that a later netlist keeps the die, the pins and the slot
+of every later stepping. The floorplan script sets the die from the
+DIE_WIDTH and DIE_HEIGHT settings and insets the core by the margins. The
+starting utilization then follows the netlist, and the floorplan check
+holds it within 0.5 points of 53%. The table gives the floorplan of the
+mended RTL of commit 0453b21 (build rel14), with the frozen netlist's
+figures (route-q2-f) in parentheses.
 
 ===============================  ==============================
 Item                             Value (DIV_QBITS = 2)
 ===============================  ==============================
-standard-cell area, scan flops   758,612 um2
+standard-cell area, scan flops   759,952 um2 (758,612 um2)
 macro area                       1,578,609 um2
 die                              2,596.80 x 1,731.24 um
 core                             2,576.64 x 1,708.56 um
-starting utilization             53.09%
+starting utilization             53.12% (53.09%)
 macro channel height             94.5 um (98.3 um at two macros)
 centre column width              1,008 um
 ===============================  ==============================
