@@ -211,21 +211,3 @@ proc slow_clock_pins {limit} {
   }
   return [lsort -real -decreasing -index 1 $slow]
 }
-
-# A register or SRAM clock pin still over the limit once its leaf is at
-# the largest size gets a buffer of its own beside it. In build rel14 one
-# sg13g2_buf_16 between the west stack's macros drove the clock pins of
-# u_raw0 and u_raw2, each about 300 um away, at 0.37 and 0.34 ns at the
-# slow corner. Returns the number of buffers inserted.
-proc buffer_slow_pins {limit cell} {
-  set inserted 0
-  foreach entry [slow_clock_pins $limit] {
-    set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
-      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_reach
-    [$iterm getNet] setSigType CLOCK
-    incr inserted
-  }
-  return $inserted
-}

@@ -85,22 +85,16 @@ read_spef $build_dir/${input}_$corner.spef
 # first session balances the sinks of clk into a window about their mean
 # on the extraction: delay cells ahead of early subtrees, chain buffers out
 # of late ones. Leaves whose clock pins are still slow on the extraction
-# are then sized up, and a pin still slow at the largest size gets a
-# buffer beside it. Every clock net is routed again below.
+# are then sized up. Every clock net is routed again below.
 if {$::env(ECO_BALANCE)} {
   set ::dbu [$block getDbUnitsPerMicron]
   set ::cell_delay [dict create {*}$::env(CTS_DELAY_ESTIMATES)]
   set balance_line [balance_routed_tree]
   utl::info FLW 135 $balance_line
   set steps [size_slow_leaves $::env(ECO_CLOCK_SLEW)]
-  estimate_parasitics -placement
-  read_spef $build_dir/${input}_$corner.spef
-  set reach [buffer_slow_pins $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH_BUFFER)]
-  estimate_parasitics -placement
-  read_spef $build_dir/${input}_$corner.spef
   set slow_pins [slow_clock_pins $::env(ECO_CLOCK_SLEW)]
-  set slew_line [format "clock pins over %.3f ns of slew at the %s corner: %d leaf sizing steps, %d pins buffered, %d still over" \
-    $::env(ECO_CLOCK_SLEW) $corner $steps $reach [llength $slow_pins]]
+  set slew_line [format "clock leaves sized up for %.3f ns of slew at the %s corner: %d steps, %d clock pins still over" \
+    $::env(ECO_CLOCK_SLEW) $corner $steps [llength $slow_pins]]
   utl::info FLW 209 $slew_line
   set channel [open $eco_report a]
   puts $channel $balance_line

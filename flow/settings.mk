@@ -193,8 +193,6 @@ ECO_CLOCK_WINDOW        := 0.24
 # sizes leaf buffers, about 105 ps at the typical corner against the
 # clocks check's 150 ps
 ECO_CLOCK_SLEW          := 0.16
-# Buffer beside a clock pin that is still slow with its leaf at the largest size
-ECO_CLOCK_REACH_BUFFER  := sg13g2_buf_8
 
 # ---------------------------------------------------------------------------
 # Finish
