@@ -196,16 +196,17 @@ sign-off takes it, and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences, from the views of build rel12 (release 1.1), are
-given below. All 227 checks of each model
-agree within 20 ps. The check's own failure test, which compares the
+largest differences are given below, for stepping A from the views of
+build rel14 and for stepping B from those of build rel12 (release 1.1),
+whose B views are the last built. All 227 checks of each model agree
+within 20 ps. The check's own failure test, which compares the
 fast model at the slow corner, writes its reports to a folder of its own.
 
 ==========  ==========  ==========  ==========
 Stepping    slow        typical     fast
 ==========  ==========  ==========  ==========
-A           9 ps        5 ps        3 ps
-B           9 ps        5 ps        3 ps
+A (rel14)   11 ps       7 ps        5 ps
+B (rel12)   9 ps        5 ps        3 ps
 ==========  ==========  ==========  ==========
 
 8.3 Model Limits

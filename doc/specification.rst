@@ -843,7 +843,7 @@ for two defects in every stepping:
   core's cleared state (section 5). A four-state simulation of the
   synthesised netlist shows both.
 
-Build rel13 implements that RTL.
+Builds rel13 and rel14 implement that RTL, rel14 in the frozen outline.
 
 12. Timing Closure
 ==================

@@ -89,6 +89,9 @@ rel13-a       2          GDS       +0.138    0.000     0          running  41,56
 rel13-b       2          GDS (B)   not read  not read  0          running  41,569    not read
 rel13-c       2          route C   stopped   stopped   not read   stopped  41,569    not read
 ct-5          2          route C   -0.442    -5.075    not read   running  41,569    not read
+rel14-a       2          GDS       +0.122    0.000     0          clean    41,569    53.12%
+rel14-b       2          ECO (B)   not read  not read  0          running  41,569    53.12%
+rel14-c       2          ECO (C)   +0.017    0.000     0          stopped  41,569    53.12%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -146,8 +149,11 @@ rel13-b and rel13-c are the three steppings built from the RTL of commit
 0453b21 (rel13-a's setup from ``make timing-figures``; the DRC of rel13-a and
 rel13-b was still running when the table was written), and ct-5 is C's
 routing stage again with ``flow/route_c.tcl`` (its figures after the
-repair on the global routes) (*Record: Release 1.2 Build (rel13)*). "dr"
-marks the router's own count.
+repair on the global routes) (*Record: Release 1.2 Build (rel13)*).
+rel14-a to rel14-c are the build with the outline fixed at the RTL freeze
+(rel14-a's setup from ``make timing-figures``, rel14-c's after the clock
+session's repair on estimates, before its route) (*Record: Release 1.2
+Build (rel14)*). "dr" marks the router's own count.
 
 2. Records
 ==========
@@ -168,5 +174,6 @@ clock-t5 and det1, *Record: Stepping C* for tree-t1 to tree-t5, runs
 c-1 to c-3 and trials ct-1 to ct-4, and *Record: Release 1.1 Build
 (rel11)* and *Record: Release 1.1 Build (rel12)* for the release 1.1
 builds, and *Record: Release 1.2 Build (rel13)* for the build of the
-mended RTL and trial ct-5. The mutants that the
+mended RTL and trial ct-5, and *Record: Release 1.2 Build (rel14)* for
+its second build. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

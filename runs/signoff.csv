@@ -1,19 +1,19 @@
 name,figure,value
 rmsc,bench_latency_cycles,27
 rmsc,bench_mpixel_per_s,206.02
-rmsc,cell_area_um2,954625
-rmsc,core_area_um2,4.42195e+06
-rmsc,die_area_um2,4.51549e+06
+rmsc,cell_area_um2,955897
+rmsc,core_area_um2,4.40234e+06
+rmsc,die_area_um2,4.49568e+06
 rmsc,excepted_endpoints,40
 rmsc,exceptions,10
-rmsc,hold_slack_ns,0.046607
+rmsc,hold_slack_ns,0.032789
 rmsc,max_delays_ns,49.708
 rmsc,period_ns,9.708
-rmsc,power_mw,63.9484
-rmsc,setup_slack_ns,0.138292
+rmsc,power_mw,64.129
+rmsc,setup_slack_ns,0.122409
 rmsc,synth_cells,41569
 rmsc,timed_endpoints,26306
-rmsc,wire_length_um,3.4049e+06
+rmsc,wire_length_um,3.4512e+06
 rmsc_b,bench_latency_cycles,27
 rmsc_b,bench_mpixel_per_s,206.02
 rmsc_b,cell_area_um2,954541

@@ -15,7 +15,7 @@ stepping B's margins, that drops into A's place on the chip.
 
 ![Routed block](runs/routed_layout.png)
 
-The picture shows the routed block of stepping A from build rel11: the
+The picture shows the routed block of stepping A from build rel14: the
 SRAM stacks on the west and east sides, each macro's pins facing south
 into its own channel with its capture registers under the pins, and the
 logic in the centre column.
@@ -26,43 +26,25 @@ Commit 0453b21 mends two defects of the RTL, found in every stepping: the
 discard after an error ended 6 clocks short of 6 line periods, and a reset
 assertion could reach the load enables and data of the registers that the
 other clock domain reads (*rmsc Specification*, section 11). Each has a
-test in CI that fails on the RTL before the mend. Build rel13 (*Record:
-Release 1.2 Build (rel13)*) is steppings A and B from the mended RTL, by
-the flow from an empty build folder at commit f2c6504. It is not signed
-off yet:
+test in CI that fails on the RTL before the mend. Build rel14 (*Record:
+Release 1.2 Build (rel14)*) is stepping A from the mended RTL, by the flow
+from an empty build folder at commit a1a2356. That commit keeps the
+outline frozen at the RTL freeze and sizes up slow clock leaves in the
+first ECO session, the two causes of build rel13's failures.
 
-- Stepping A (rel13): **SIGNOFF FAIL** on two checks, 27 passed,
-  recorded in `runs/signoff.csv`. The goals check fails on the die area
-  (4.5155e6 um2 against 4.5e6): the floorplan stage derived the outline
-  from the new synthesis (2,602.56 x 1,735.02 um) where it must keep the
-  outline fixed at the RTL freeze (2,596.80 x 1,731.24 um). The clocks
-  check fails as follows. Two register clock pins read
-  224 and 185 ps at the typical corner against 150 ps. Both hang on one
-  leaf buffer, an `sg13g2_buf_4` about 300 um from the farther register.
-  Sized to `sg13g2_buf_16` on the same extraction they read 128 and 44 ps,
-  but that ECO has not been run.
-- Stepping B (rel13): its recorded sign-off, now with stepping B's own
-  locked limits, was still running. The clocks check fails on the same
-  two pins, since B keeps A's clock tree; the 27 other checks that had
-  ended passed, slack at 60 ps of hold uncertainty on every clock and
-  electrical at 0.8 ns among them.
-- Stepping C: not signed off. In rel13 its routing stage stopped with
-  GRT-0229, an underflow of the global router's edge usage after the
-  setup repair removed buffers. Commit f84a25a routes C without buffer
-  removal in that repair, and trial ct-5 got past the stop.
+- Stepping A (rel14): **SIGNOFF PASS**, 29 checks, recorded in `runs/signoff.csv`: setup +0.122 ns, hold +0.033 ns, power 64.13 mW, die 4.496e+06 um2 in the frozen outline, worst register clock-pin slew 143.82 ps at typical. `signoff run --release` has not been run.
+- Stepping B (rel14): its ECO on rel14's A was running at the landing, and its recorded sign-off with B's locked limits (60 ps, 0.8 ns) has not been run. Release 1.1's B (old RTL) is the last signed-off B.
+- Stepping C: not signed off. In rel14 its routing stage ended with no
+  router violation, and its first ECO session and clock session ran; the
+  later sessions had not run at the landing, so C has no final database.
 
-Release 1.1 (build rel12, commit d6e9259) stays the last signed-off and
-released layout of steppings A and B: both gave SIGNOFF PASS and passed
-`signoff run --release` (*Record: Release 1.1 Build (rel12)*). It
-implements the RTL before commit 0453b21, with both defects, and is to be
-replaced by steppings A and B of the mended RTL once they pass. Release
-1.1 had replaced release 1.0 (runs route-q2-i and b-q2-i) for three flow
-changes: global placement that repeats, stepping B's ECO with stepping A's
-cells locked, and timing models written from each corner's parasitics.
-Stepping B's sign-off now reads stepping B's own locked limits (60 ps of
-hold uncertainty on every clock and 0.8 ns transitions); release 1.1's B
-figures were measured at those margins only because B's constraints set
-them.
+Release 1.1 (build rel12, commit d6e9259) is the last release of
+steppings A and B that passed `signoff run --release` (*Record: Release
+1.1 Build (rel12)*). It implements the RTL before commit 0453b21, with
+both defects. Stepping B's sign-off now reads stepping B's own locked
+limits (60 ps of hold uncertainty on every clock and 0.8 ns transitions);
+release 1.1's B figures were measured at those margins only because B's
+constraints set them.
 
 Stepping C's figures below are run c-2's (from route-q2-i's stitched
 database through GDS, *Record: Stepping C*) unless a build or trial is
@@ -73,14 +55,13 @@ mean insertion delay is within 0.024 ns of stepping A's. It misses
 sign-off's electrical check (four SRAM data inputs over the SRAMs'
 0.595 ns slew limit), the 0.30 ns skew target, the 30 ps port-arc target
 and the 120 ps clock-pin slew target. The flow now buffers SRAM input
-nets by their extracted slew (33 nets in the first ECO session of rel11
-and rel12), and a clock session after the first ECO session balances the
-tree again on the extraction: on rel12's routed database (trial ct-4,
-the flow of commit 2f40b25) it gave 0.272 ns of skew, a port registers'
-mean of 2.471 ns and a worst clock-pin slew of 0.096 ns at typical,
-against 0.373 ns and 0.144 ns after rel12's first session. Neither
-has reached a final database of C. These misses stand in
-`signoff/pending`.
+nets by their extracted slew (14 nets in the first ECO session of rel14),
+and a clock session after the first ECO session balances the tree again
+on the extraction: on rel12's routed database (trial ct-4, the flow of
+commit 2f40b25) it gave 0.272 ns of skew, a port registers' mean of
+2.471 ns and a worst clock-pin slew of 0.096 ns at typical, against
+0.373 ns and 0.144 ns after rel12's first session. Neither has reached a
+final database of C. These misses stand in `signoff/pending`.
 
 Open points and known weaknesses:
 
@@ -103,42 +84,49 @@ Open points and known weaknesses:
   with segments missing. Steppings A and B route every clock net again in
   each ECO session; stepping C holds the clock wires it keeps FIXED
   instead (*rmsc Specification*, section 12.3).
+- Stepping A's skew of ``clk`` at the slow corner is 0.299 ns in rel14,
+  1 ps inside the project's 0.30 ns target (own clock report).
+- The clock pins of ``u_raw0`` and ``u_raw2`` read 0.295 and 0.264 ns of
+  slew at the typical corner in rel14, each about 300 um from an
+  ``sg13g2_buf_16`` of the tree builder. Sign-off's clocks check reads
+  register and clock-gate pins only, and its electrical check holds these
+  pins to the SRAMs' own Liberty limits. The flow puts no buffer beside
+  them (commit fc36d0e).
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: steppings A and B from build rel13 (commit f2c6504,
-the mended RTL), with build rel12's (release 1.1, commit d6e9259) named
-where rel13's were not read; stepping C from run c-2 unless a build or
-trial is named. rel13's sign-off runs had not ended when this table was
-written.
+Figures and runs: stepping A from build rel14 (commit a1a2356, the
+mended RTL in the frozen outline); stepping B from build rel12 (release
+1.1, commit d6e9259, the old RTL) where rel14's B had not ended; stepping
+C from run c-2 unless a build or trial is named.
 Figures marked (own) are the project's checks (`make timing-figures` for
 A, `make hold-area-b` for B, `make check-clock-c`, `make
 compare-models-c`, `make power-breakdown` and the ECO stage's slew report
 for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (rel13) | Stepping B (rel13) | Stepping C (c-2; builds and trials where named) |
+| Target | Requirement | Stepping A (rel14) | Stepping B (rel14, rel12 where named) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: clocks (2 clock pins over 150 ps) and goals (die area 4.5155e6 um2, outline not the frozen one); 27 checks passed; rel12 (release 1.1, old RTL): PASS, 29 checks | clocks fails (A's tree); 27 other checks passed, DRC still running at the record; rel12: PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.138 ns (own); slack passes | slack passes (60 ps hold uncertainty); figure not read | +0.0381 ns (c-2) |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.178 / +0.117 / +0.047 ns, shift +0.221 / +0.117 / +0.058 ns at slow / typical / fast (own) | slack passes at 60 ps on every clock (B's locked limits); figures not read | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (rel14); rel12 (release 1.1, old RTL): PASS, 29 checks | rel14: ECO running at the landing, sign-off not run; rel12 (old RTL, A's limits read): PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1224 ns (sign-off); +0.122 ns (own) | rel12: +0.114 ns | +0.0381 ns (c-2) |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.129 / +0.080 / +0.033 ns, shift +0.181 / +0.112 / +0.046 ns at slow / typical / fast (sign-off); own within 1 ps | rel12: +0.051 ns worst, at 60 ps set by B's constraints | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
 | Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | 27 clocks (bench, c-2) |
-| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns at slow, worst 0.794 ns (own) | electrical passes at 0.8 ns (B's locked limit) | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks fails: 2 of 6296 pins over, worst 223.99 ps (u_linebuf/capture_enable[4]); 128 ps with its leaf sized up (probe, own); rel12: 68.8 ps | clocks fails on the same pins (tree frozen) | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.266 ns (own clock report, sinks 2.332 to 2.597 ns); 0.209 ns typical, 0.162 ns fast (own) | tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
-| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.470 ns (route-q2-i) (own) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns at slow (own) | rel12: electrical passed at 0.8 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks passes: 143.82 ps worst (u_linebuf/capture_enable[3]), 0 of 6296 pins over; SRAM clock pins u_raw0, u_raw2 0.295, 0.264 ns (own, not read by the check) | A's tree, frozen | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.299 ns (sign-off); 0.299 ns (own clock report, sinks 2.058 to 2.356 ns); 0.224 ns typical, 0.178 ns fast (own) | tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.235 ns (sign-off's mean clock arrival) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
 | Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
-| Workload power, typical corner | C: at most 54.5 mW | 63.95 mW (rel12: 64.19 mW; 63.94 mW by class, own: tree 20.46) | not read (rel12: 64.21 mW) | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,602.56 x 1,735.02 um in rel13, not the frozen 2,596.80 x 1,731.24 um (goals fails); rel12: 53.09% at the start, 57.52% routed | frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
+| Workload power, typical corner | C: at most 54.5 mW | 64.13 mW (rel12: 64.19 mW) | rel12: 64.21 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um, the frozen outline (die 4.496e+06 um2, goals passes); 53.12% at the start, 57.57% routed | rel12: frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
 | Global-route overflow | none | 0 (routing passes) | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | clean | LVS and antennas pass; DRC still running at the record | clean (c-2) |
-| Static IR drop per rail | 2% of the block's 3% | ir passes; figure not read (rel12: 0.125%) | not read (rel12: 0.125%) | 0.096% (c-2) |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7 | equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | not read in rel13 (rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103%) | - |
-| Cells | planned 31,000, corrected to 41,500 | 41,569 synthesised | - | same synthesis |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines; 26 of 30 and 19 of 20 | bench 14 of 14, coverage passes | bench 14 of 14, coverage and mutants pass (c-2) |
-| Stage figures against sign-off | within 20 ps at each corner | not compared in rel13 (rel12: within 1 ps) | - | not compared |
-| SRAM read slack, slow corner | positive | +1.124 (`u_coef0`) to +2.122 ns (own) | - | setup passes (sign-off) |
+| DRC, LVS, antennas | clean, no waiver | DRC pass (0 violations), LVS and antennas pass | rel12: clean | clean (c-2) |
+| Static IR drop per rail | 2% of the block's 3% | 0.104% (ir passes) | rel12: 0.125% | 0.096% (c-2) |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; equiv passes | rel12: equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103% (own) | - |
+| Cells | planned 31,000, corrected to 41,500 | 41569 synthesised | - | same synthesis |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines, 98.1% branches; 86.7% and 95.0% of mutants | rel12: bench 14 of 14, coverage passes | bench 14 of 14, coverage and mutants pass (c-2) |
+| Stage figures against sign-off | within 20 ps at each corner | setup and hold of make timing-figures within 1 ps of sign-off's at each corner | - | not compared |
+| SRAM read slack, slow corner | positive | +1.081 (`u_coef0`) to +2.110 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
@@ -156,11 +144,11 @@ against the design with sign-off's corner parasitics the slow one missed
 
 The views of the three steppings:
 
-| Stepping | Folder | Source | State (build rel12) |
+| Stepping | Folder | Source | State |
 |---|---|---|---|
-| A | `build/rmsc/views/` | `make views` | built; `make check-views`: 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps at slow, typical and fast |
-| B | `build/rmsc_b/views/` | `make views-b` | built; `make check-views`: 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps |
-| C | `build/rmsc_c/views/` | `make views-c` | not built by rel11 or rel12; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
+| A | `build/rmsc/views/` | `make views` | built in rel14; A's models against the design (the first half of `make check-views`): 227 of 227 checks within 20 ps, largest 11, 7 and 5 ps at slow, typical and fast |
+| B | `build/rmsc_b/views/` | `make views-b` | not built in rel14; rel12's (old RTL): 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps |
+| C | `build/rmsc_c/views/` | `make views-c` | not built by rel11 to rel14; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
 
 ## Documents
 
