@@ -317,10 +317,21 @@ assertion never reaches them near a clock edge. The same delayed reset holds
 the AXI4-Lite ready signals low and gates the shadow load of 5.1.
 
 In the register file, CTRL, EPSILON and the STATUS clear load on copies of
-the write handshake flags that have no asynchronous reset. While the
-synchroniser's output is high the copies equal the port's flags, so a
-register changes exactly at the edge that accepts its write. When
-``axil_rst_n`` falls near that edge, the write is taken whole or not at all.
+the write handshake flags that have no asynchronous reset. The copies equal
+the port's flags except in the edges that the delayed reset leaves behind
+the port: the two ``aclk`` edges after an assertion of ``axil_rst_n``, and
+the first two after a stop of ``aclk`` (below). There a load can take a
+write that the port refused. One flip-flop samples the synchroniser's
+output at every ``aclk`` edge (``reset_sampled_n``) and gates both effects
+of a load that leave the register file: the STATUS clear pulse and the
+register file's ready to the core, which enables the shadow load of 5.1.
+After an edge at which the port was in reset, neither a STATUS clear nor a
+shadow load takes place until the delayed reset has returned CTRL and
+EPSILON to their reset values, and the port accepts no read before that.
+A frame, STATUS and a read therefore see a write exactly when the port
+accepts it. When ``axil_rst_n`` falls inside the setup and hold window of
+the accepting edge, the port and the sampling flip-flop decide at that
+edge, and the write is taken whole or not at all.
 
 In the core, the events that set and clear STATUS, raise and drop BUSY and
 step FRAME_COUNT come from registers that ``rst_n`` clears asynchronously.
@@ -340,10 +351,9 @@ synchroniser's output, and a transfer is accepted at the port only when its
 ready is also driven there. The copies of the write flags have no such
 reset and can keep a stale value over the stop, so in the first two
 ``aclk`` cycles after such a release CTRL and EPSILON can load a write that
-the port does not accept. The delayed reset returns them to their reset
-values at the third and fourth edges, before the port accepts a read. The
-core is in reset over such a stop and until ``aclk`` has run for several
-cycles, so neither value reaches a shadow load.
+the port does not accept. The sampled synchroniser output gates its effects
+as above, and the delayed reset returns CTRL and EPSILON to their reset
+values at the third and fourth edges, before the port accepts a read.
 
 5.1 Shadow Copy
 ---------------
@@ -353,7 +363,10 @@ the register file is out of reset, and uses the copy for the whole frame.
 A write accepted at or before the ``clk`` edge that samples ``pix_sof`` reaches
 that frame, and a later one does not. The copy resets to CTRL = 0 and
 EPSILON = 0x0010 with ``rst_n`` and keeps its value while ``axil_rst_n`` is
-low.
+low. The register file counts as in reset from the first ``aclk`` edge at
+which its synchroniser's output is low: from that edge until the register
+file is released no shadow load takes place, and the frames in between
+keep the copy from before the reset.
 
 5.2 Modes
 ---------
@@ -844,6 +857,16 @@ for two defects in every stepping:
   synthesised netlist shows both.
 
 Builds rel13 and rel14 implement that RTL, rel14 in the frozen outline.
+A second change mends a defect of the first. In the two ``aclk`` edges
+between an assertion of ``axil_rst_n`` and the delayed reset, the copies
+of the write flags still took a write that the port refused: CTRL or
+EPSILON loaded and reached a frame whose ``pix_sof`` came in the next four
+``clk`` cycles, and a STATUS write cleared STATUS. The register file now
+gates the STATUS clear and its ready to the core with its synchroniser's
+output sampled at each ``aclk`` edge (section 5). The unit testbench of
+the register file shows the defect: eight cases of a write refused by an
+assertion 0.75 or 1.75 ``clk`` periods after the edge that first samples
+it fail on the RTL before the mend.
 
 12. Timing Closure
 ==================

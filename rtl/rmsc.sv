@@ -68,6 +68,7 @@ module rmsc
   logic core_reset_sampled_n;
   logic core_reset_delayed_n;
   logic axil_reset_n;
+  logic axil_reset_sampled_n;
   logic axil_reset_delayed_n;
   logic divider_reset_n;
   logic aclk;
@@ -87,7 +88,7 @@ module rmsc
     .reset_in_n      (axil_rst_n),
     .test_mode       (test_mode),
     .reset_n         (axil_reset_n),
-    .reset_sampled_n (),
+    .reset_sampled_n (axil_reset_sampled_n),
     .reset_delayed_n (axil_reset_delayed_n)
   );
 
@@ -127,6 +128,7 @@ module rmsc
   rmsc_regs u_regs (
     .aclk             (aclk),
     .reset_n          (axil_reset_n),
+    .reset_sampled_n  (axil_reset_sampled_n),
     .reset_delayed_n  (axil_reset_delayed_n),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awprot    (s_axil_awprot),

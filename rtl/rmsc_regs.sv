@@ -5,6 +5,7 @@
 module rmsc_regs (
   input  logic        aclk,
   input  logic        reset_n,
+  input  logic        reset_sampled_n,
   input  logic        reset_delayed_n,
 
   // AXI4-Lite slave, protection bits ignored
@@ -71,6 +72,8 @@ module rmsc_regs (
   logic        read_mapped;
   logic        rvalid;
   logic [31:0] read_data;
+  logic [3:0]  clear_loaded;
+  logic        ready_delayed;
 
   assign write_word = s_axil_awaddr[11:2];
   assign read_word  = s_axil_araddr[11:2];
@@ -117,8 +120,13 @@ module rmsc_regs (
   // Load enables
   // CTRL, EPSILON and the STATUS clear load on copies of the write flags
   // that have no asynchronous reset, so an assertion of axil_rst_n reaches
-  // neither their load enables nor their data near an aclk edge. While
-  // reset_n is high the copies equal the port's flags.
+  // neither their load enables nor their data near an aclk edge. The
+  // copies lag the port in the edges between an assertion and the delayed
+  // reset, and at a stale value over a stop of aclk, so a load there can
+  // take a write that the port refused. reset_sampled_n samples reset_n at
+  // the loading edge and holds back the STATUS clear and the shadow-load
+  // enable after any edge at which the port was in reset; the delayed
+  // reset then returns CTRL and EPSILON to their reset values.
   assign load_ready  = load_request & reset_delayed_n;
   assign load_accept = load_ready & s_axil_awvalid & s_axil_wvalid;
 
@@ -240,15 +248,19 @@ module rmsc_regs (
   // STATUS clear pulse
   always_ff @(posedge aclk) begin
     if (load_accept && write_word == WORD_STATUS && s_axil_wstrb[0]) begin
-      status_clear <= s_axil_wdata[3:0];
+      clear_loaded <= s_axil_wdata[3:0];
     end else begin
-      status_clear <= 4'd0;
+      clear_loaded <= 4'd0;
     end
   end
 
-  // Register file out of reset
+  assign status_clear = reset_sampled_n ? clear_loaded : 4'd0;
+
+  // Register file out of reset, which enables the shadow load
   always_ff @(posedge aclk) begin
-    regs_ready <= reset_delayed_n;
+    ready_delayed <= reset_delayed_n;
   end
+
+  assign regs_ready = ready_delayed & reset_sampled_n;
 
 endmodule

@@ -30,6 +30,7 @@ module regs_tb;
   logic        aclk;
   logic        aclk_rise_next;
   logic        axil_reset_n;
+  logic        axil_reset_sampled_n;
   logic        axil_reset_delayed_n;
 
   // AXI4-Lite master
@@ -99,12 +100,14 @@ module regs_tb;
     .reset_in_n      (axil_rst_n),
     .test_mode       (test_mode),
     .reset_n         (axil_reset_n),
+    .reset_sampled_n (axil_reset_sampled_n),
     .reset_delayed_n (axil_reset_delayed_n)
   );
 
   rmsc_regs u_regs (
     .aclk             (aclk),
     .reset_n          (axil_reset_n),
+    .reset_sampled_n  (axil_reset_sampled_n),
     .reset_delayed_n  (axil_reset_delayed_n),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awprot    (s_axil_awprot),
@@ -224,6 +227,33 @@ module regs_tb;
         clear_value  = clear_run_value;
         clear_phase  = clear_run_phase;
         clear_run    = 0;
+      end
+    end
+  end
+
+  // Refused-write monitor
+  // While refused_watch is high, a clk cycle with regs_ready high ends in an
+  // edge at which the core may copy CTRL and EPSILON into its shadow, so
+  // neither may then hold the value of a write that the port refused, and
+  // no STATUS clear may reach the core.
+  bit          refused_watch = 1'b0;
+  logic [3:0]  refused_ctrl;
+  logic [15:0] refused_epsilon;
+  int          refused_loads;
+  int          refused_clears;
+
+  initial begin
+    refused_loads  = 0;
+    refused_clears = 0;
+    forever begin
+      @(negedge clk);
+      if (refused_watch) begin
+        if (regs_ready && ({ctrl_phase, ctrl_bypass} == refused_ctrl || epsilon == refused_epsilon)) begin
+          refused_loads++;
+        end
+        if (status_clear != 4'd0) begin
+          refused_clears++;
+        end
       end
     end
   end
@@ -743,6 +773,90 @@ module regs_tb;
     expect_read(ADDRESS_CTRL, 32'h0000_0000, OKAY, "port works after a short axil_rst_n pulse");
   endtask
 
+  // Write refused by a register reset
+  // CTRL holds 0x6, EPSILON 0x4321 and STATUS bit 0 is set. Edge t is the
+  // aclk edge that first samples AWVALID and WVALID high, and axil_rst_n
+  // falls fall_delay after it, before the accepting edge t + 2. The master
+  // either holds the write through the reset or drops it after t + 2. Until
+  // the release, no shadow load may see the refused value and no STATUS
+  // clear may reach the core; a held write is accepted after the release.
+  task automatic refused_write(
+    input logic [11:0] address,
+    input logic [31:0] data,
+    input realtime     fall_delay,
+    input bit          held,
+    input string       name
+  );
+    int waited;
+    expect_write(ADDRESS_CTRL, 32'h0000_0006, 4'h1, OKAY, {name, ": CTRL 0x6 before"});
+    expect_write(ADDRESS_EPSILON, 32'h0000_4321, 4'h3, OKAY, {name, ": EPSILON 0x4321 before"});
+    set_status(4'h1);
+    refused_ctrl    = address == ADDRESS_CTRL ? data[3:0] : 4'hF;
+    refused_epsilon = address == ADDRESS_EPSILON ? data[15:0] : 16'hFFFF;
+    refused_loads   = 0;
+    refused_clears  = 0;
+    @(negedge aclk);
+    s_axil_awaddr  = address;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    @(posedge aclk);
+    refused_watch = 1'b1;
+    #fall_delay;
+    axil_rst_n = 1'b0;
+    #0.1ns;
+    check(handshake_outputs_low(), {name, ": handshake outputs low at once"});
+    @(posedge aclk);
+    if (!held) begin
+      @(negedge aclk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
+    end
+    repeat (40) begin
+      @(negedge clk);
+    end
+    check(refused_loads == 0, {name, ": no shadow load sees the refused write"});
+    check(refused_clears == 0, {name, ": no STATUS clear from the refused write"});
+    @(negedge aclk);
+    refused_watch = 1'b0;
+    axil_rst_n    = 1'b1;
+    if (held) begin
+      waited = 0;
+      while (!s_axil_awready && waited < RESPONSE_TIMEOUT) begin
+        @(negedge aclk);
+        #1ns;
+        waited++;
+      end
+      @(negedge aclk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
+      write_response(0, write_status);
+      check(waited >= 4 && write_status == OKAY, {name, ": held write accepted after the release"});
+    end else begin
+      aclk_cycles(8);
+    end
+    expect_read(ADDRESS_STATUS, 32'h0000_0001, OKAY, {name, ": STATUS kept"});
+    if (held && address == ADDRESS_CTRL) begin
+      check(regs_ready && {ctrl_phase, ctrl_bypass} == data[3:0] && epsilon == 16'h0010, {name, ": CTRL takes the write accepted after the release"});
+    end else if (held && address == ADDRESS_EPSILON) begin
+      check(regs_ready && ctrl_phase == 3'd0 && !ctrl_bypass && epsilon == data[15:0], {name, ": EPSILON takes the write accepted after the release"});
+    end else begin
+      check(regs_ready && register_defaults(), {name, ": CTRL and EPSILON at reset values"});
+    end
+  endtask
+
+  task automatic refused_writes();
+    refused_write(ADDRESS_CTRL, 32'h0000_0009, 7.281ns, 1'b1, "CTRL write held, reset 0.75 clk after t");
+    refused_write(ADDRESS_CTRL, 32'h0000_0009, 16.989ns, 1'b1, "CTRL write held, reset 1.75 clk after t");
+    refused_write(ADDRESS_EPSILON, 32'h0000_0BAD, 7.281ns, 1'b1, "EPSILON write held, reset 0.75 clk after t");
+    refused_write(ADDRESS_EPSILON, 32'h0000_0BAD, 16.989ns, 1'b1, "EPSILON write held, reset 1.75 clk after t");
+    refused_write(ADDRESS_CTRL, 32'h0000_0009, 7.281ns, 1'b0, "CTRL write dropped, reset 0.75 clk after t");
+    refused_write(ADDRESS_EPSILON, 32'h0000_0BAD, 16.989ns, 1'b0, "EPSILON write dropped, reset 1.75 clk after t");
+    refused_write(ADDRESS_STATUS, 32'h0000_000F, 7.281ns, 1'b0, "STATUS write dropped, reset 0.75 clk after t");
+    refused_write(ADDRESS_STATUS, 32'h0000_000F, 16.989ns, 1'b0, "STATUS write dropped, reset 1.75 clk after t");
+  endtask
+
   // Both resets low, then the core reset released first
   task automatic both_resets();
     rst_n      = 1'b0;
@@ -800,6 +914,7 @@ module regs_tb;
     core_reset_alone();
     register_reset_mid_traffic();
     short_register_reset();
+    refused_writes();
     both_resets();
     test_mode_bypass();
     $display("%0d passed, %0d failed", passed, failed);
