@@ -79,11 +79,12 @@ Offset   Name          Access  Reset        Fields
 Unused bits read 0 and ignore writes. CTRL and EPSILON reset with
 ``axil_rst_n``; STATUS and FRAME_COUNT live in the core and reset with
 ``rst_n``. BUSY rises three ``clk`` cycles after the edge that samples an
-accepted ``pix_sof`` and falls three ``clk`` cycles after the frame's
-``out_eof``. For a frame aborted before its first output row, BUSY falls
-within 1,000 clocks of the error. FRAME_COUNT steps three ``clk`` cycles after
-the frame's ``out_eof``. CTRL and EPSILON reach the core only at ``pix_sof``
-(section 5.1 of *rmsc Specification*).
+accepted ``pix_sof``. BUSY falls, and FRAME_COUNT steps, two ``clk`` cycles
+after the edge at which the formatter samples the frame's ``out_eof``. BUSY
+falls so after the ``out_eof`` that closes an aborted frame too, for which
+FRAME_COUNT does not step. For a frame aborted before its first output row,
+BUSY falls within 1,000 clocks of the error. CTRL and EPSILON reach the core
+only at ``pix_sof`` (section 5.1 of *rmsc Specification*).
 
 A write honours WSTRB byte by byte. A write to ID, FRAME_COUNT or to BUSY
 changes nothing and responds OKAY. An access to any other offset (0x014 and
