@@ -93,8 +93,8 @@ The second review's findings are listed with their cover.
    * - R2
      - asynchronously asserted reset used as a synchronous reset changes at D near an edge; partial shadow load
      - serious
-     - cross-domain registers and the shadow-load enable take the synchroniser output delayed by two more flops; AXI readies low until it releases; the load enables and data of those registers come only from flip-flops without an asynchronous reset (copies of the write flags in the register file, two event stages in the core; commit 0453b21)
-     - bench runs ``axil_reset`` and ``core_reset`` pass; structure in ``rmsc_rst_sync``; the gate simulation of route-q2-c found that the delayed reset can stay released over a clock stop, fixed in the register file and tested at the end of ``axil_first``; the four-state simulation of the synthesised netlist (``make xcheck-edge``) drives each reset unknown across the accepting edge of a CTRL or EPSILON write and across the edge at which FRAME_COUNT steps, and fails on the RTL before commit 0453b21
+     - cross-domain registers and the shadow-load enable take the synchroniser output delayed by two more flops; AXI readies low until it releases; the load enables and data of those registers come only from flip-flops without an asynchronous reset (copies of the write flags in the register file, two event stages in the core; commit 0453b21); the STATUS clear and the shadow-load enable are gated by the register synchroniser's output sampled at each ``aclk`` edge, so a write that the port refuses in the edges before the delayed reset reaches neither (commit 69e76bb)
+     - bench runs ``axil_reset`` and ``core_reset`` pass; structure in ``rmsc_rst_sync``; the gate simulation of route-q2-c found that the delayed reset can stay released over a clock stop, fixed in the register file and tested at the end of ``axil_first``; the four-state simulation of the synthesised netlist (``make xcheck-edge``) drives each reset unknown across the accepting edge of a CTRL or EPSILON write and across the edge at which FRAME_COUNT steps, and fails on the RTL before commit 0453b21; the unit bench of the register file refuses writes by an assertion between their first sample and their accepting edge, and fails on the RTL before commit 69e76bb (``make test-unit-regs``)
    * - R3
      - a one-``aclk`` STATUS clear seen at two ``clk`` edges erases an error set at the first
      - serious

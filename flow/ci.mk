@@ -7,13 +7,13 @@ VERILATOR_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_DIR          := build/unit
 
-.PHONY: ci model-tests unit-tests xcheck test-xcheck xcheck-edge test-xcheck-edge scan-flush test-scan-flush signoff-function signoff-early
+.PHONY: ci model-tests unit-tests test-unit-regs xcheck test-xcheck xcheck-edge test-xcheck-edge scan-flush test-scan-flush signoff-function signoff-early
 
 # Every step runs; the summary line counts them and make fails on any miss
 ci:
 	@mkdir -p build
 	@rm -f build/ci.results
-	@for step in model-tests unit-tests xcheck test-xcheck xcheck-edge test-xcheck-edge signoff-function ci-flow \
+	@for step in model-tests unit-tests test-unit-regs xcheck test-xcheck xcheck-edge test-xcheck-edge signoff-function ci-flow \
 	    test-check-floorplan scan-flush test-scan-flush signoff-early; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> build/ci.results; \
 	    else echo "$$step failed" >> build/ci.results; fi; \
@@ -44,6 +44,24 @@ unit-tests:
 	    > $(UNIT_DIR)/solver_build.log
 	cd $(CURDIR) && $(UNIT_DIR)/solver/solver_tb | tee $(UNIT_DIR)/solver.log | tail -1
 	grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/solver.log
+
+# The register file's bench must fail with the reset gate of the STATUS
+# clear and the shadow-load enable taken out
+test-unit-regs:
+	@mkdir -p $(UNIT_DIR)/regs_ungated
+	sed -e 's/reset_sampled_n ? clear_loaded : 4.d0/clear_loaded/' -e 's/ready_delayed & reset_sampled_n/ready_delayed/' \
+	    rtl/rmsc_regs.sv > $(UNIT_DIR)/regs_ungated/rmsc_regs.sv
+	! cmp -s rtl/rmsc_regs.sv $(UNIT_DIR)/regs_ungated/rmsc_regs.sv
+	verilator $(VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/regs_ungated --top-module regs_tb -o regs_tb \
+	    tests/unit/regs_tb.sv rtl/rmsc_cg.sv rtl/rmsc_rst_sync.sv rtl/rmsc_clkdiv.sv \
+	    $(UNIT_DIR)/regs_ungated/rmsc_regs.sv \
+	    $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v > $(UNIT_DIR)/regs_ungated_build.log
+	$(UNIT_DIR)/regs_ungated/regs_tb > $(UNIT_DIR)/regs_ungated.log
+	! grep -q "^[0-9]* passed, 0 failed" $(UNIT_DIR)/regs_ungated.log
+	grep -q "FAIL CTRL write held, reset 0.75 clk after t: no shadow load sees the refused write" \
+	    $(UNIT_DIR)/regs_ungated.log
+	grep -q "FAIL STATUS write dropped, reset 1.75 clk after t: no STATUS clear from the refused write" \
+	    $(UNIT_DIR)/regs_ungated.log
 
 # Four-state simulation in Icarus: no control output unknown after reset
 SRAM_MODELS  := $(SRAM_DIR)/verilog
@@ -95,7 +113,7 @@ test-xcheck-edge: $(EDGE_DIR)/sim $(XCHECK_CASE)
 	iverilog -g2012 -DFUNCTIONAL -o $(EDGE_DIR)/mutant_sim -s rmsc_reset_edge_tb $(EDGE_DIR)/mutant.v $(EDGE_TB) \
 	    $(KIT_MODELS) > $(EDGE_DIR)/mutant_compile.log 2>&1
 	vvp -n $(EDGE_DIR)/mutant_sim > $(EDGE_DIR)/mutant.log
-	grep -q "EPSILON write, pix_sof at E+0: EPSILON .* E+0, delayed reset 1" $(EDGE_DIR)/mutant.log
+	grep -q "EPSILON write (sampled reset 1), pix_sof at E+0: EPSILON .* E+0, delayed reset 1" $(EDGE_DIR)/mutant.log
 	grep -q "frame end: FRAME_COUNT .* E+0, delayed reset 1" $(EDGE_DIR)/mutant.log
 
 # Scan flush through every chain of the stitched netlist

@@ -266,6 +266,7 @@ module regs_tb;
   int          read_accept_cycle;
   int          edges_before;
   int          pulses_before;
+  realtime     edge_time;
 
   // Checks
   task automatic check(input bit condition, input string name);
@@ -803,8 +804,11 @@ module regs_tb;
     s_axil_wvalid  = 1'b1;
     @(posedge aclk);
     refused_watch = 1'b1;
+    edges_before  = aclk_edges;
+    edge_time     = $realtime;
     #fall_delay;
     axil_rst_n = 1'b0;
+    check($realtime - edge_time > fall_delay - 0.01ns && aclk_edges == edges_before, {name, ": axil_rst_n falls between t and t + 2"});
     #0.1ns;
     check(handshake_outputs_low(), {name, ": handshake outputs low at once"});
     @(posedge aclk);

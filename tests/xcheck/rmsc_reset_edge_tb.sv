@@ -248,19 +248,31 @@ module rmsc_reset_edge_tb;
   // E and low after it. A pix_sof sampled at clk edge E+position is taken
   // by the core at the next clk edge. CTRL and EPSILON are checked while
   // the delayed reset is still high (E and E+1 aclk), the shadow copy
-  // throughout. The sweep stops at E+3 because a later pix_sof loads the
-  // shadow copy after the unknown delayed reset has reached regs_ready.
+  // throughout.
+  //
+  // The flip-flop that samples the synchroniser's output at E
+  // (axil_reset_sampled_n) takes the unknown. On silicon it settles to 0
+  // or 1, so the bench holds it at the value given by sampled after the
+  // unknown window until the next aclk edge, when it samples a clean 0.
+  // With 1 the port took the write, and a pix_sof at E+0 or E+1 copies it;
+  // with 0 it did not, and no pix_sof copies it. Either way the shadow copy
+  // takes the whole write or none of it, and no pix_sof after E+1 copies
+  // it. The sweep stops at E+3 because a later pix_sof meets the unknown
+  // delayed reset in the register file's ready.
   task automatic write_at_reset(input string register_name, input logic [11:0] address,
-                                input logic [31:0] data, input int position, input int register_clocks);
+                                input logic [31:0] data, input int position, input bit sampled,
+                                input int register_clocks);
     logic [3:0]  ctrl_after;
     logic [15:0] epsilon_after;
     logic        sampled_n;
+    bit          taken;
     bit          loaded;
 
-    run_name      = $sformatf("%s write, pix_sof at E+%0d", register_name, position);
+    run_name      = $sformatf("%s write (sampled reset %0d), pix_sof at E+%0d", register_name, sampled, position);
     run_failed    = 0;
     ctrl_after    = (address == ADDRESS_CTRL) ? data[3:0] : CTRL_RESET;
     epsilon_after = (address == ADDRESS_EPSILON) ? data[15:0] : EPSILON_RESET;
+    taken         = sampled && position < 2;
 
     reset_block();
     record(ctrl === CTRL_RESET, $sformatf("CTRL 0x%h before the write", ctrl));
@@ -289,6 +301,20 @@ module rmsc_reset_edge_tb;
       end
 
       begin
+        @(posedge clk);
+        #(RESET_TRAIL + 0.1);
+        if (sampled) begin
+          force dut.axil_reset_sampled_n = 1'b1;
+        end else begin
+          force dut.axil_reset_sampled_n = 1'b0;
+        end
+        @(posedge clk);
+        @(posedge clk);
+        #1;
+        release dut.axil_reset_sampled_n;
+      end
+
+      begin
         repeat (position) @(negedge clk);
         pix_valid = 1'b1;
         pix_sof   = 1'b1;
@@ -311,7 +337,7 @@ module rmsc_reset_edge_tb;
             check_value("CTRL", 16'(ctrl), 16'(ctrl_after), clocks, sampled_n);
             check_value("EPSILON", epsilon, epsilon_after, clocks, sampled_n);
           end
-          loaded = clocks > position;
+          loaded = taken && clocks > position;
           check_value("shadow CTRL", 16'(shadow_ctrl), 16'(loaded ? ctrl_after : CTRL_RESET), clocks, sampled_n);
           check_value("shadow EPSILON", shadow_epsilon, loaded ? epsilon_after : EPSILON_RESET, clocks, sampled_n);
 
@@ -412,8 +438,10 @@ module rmsc_reset_edge_tb;
 
     #1;
     for (int position = 0; position < SOF_POSITIONS; position++) begin
-      write_at_reset("EPSILON", ADDRESS_EPSILON, 32'h0000_0800, position, register_clocks);
-      write_at_reset("CTRL", ADDRESS_CTRL, 32'h0000_000F, position, register_clocks);
+      for (int sampled = 1; sampled >= 0; sampled--) begin
+        write_at_reset("EPSILON", ADDRESS_EPSILON, 32'h0000_0800, position, sampled, register_clocks);
+        write_at_reset("CTRL", ADDRESS_CTRL, 32'h0000_000F, position, sampled, register_clocks);
+      end
     end
     frame_end_at_reset(core_clocks);
 

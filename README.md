@@ -177,11 +177,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's unit tests and the vector check, the unit benches of
 the register file, the input unit (discard after an error) and the solver
-lanes, a four-state Icarus simulation in which no control output may be
+lanes, the register file's bench once more with the reset gate of its
+STATUS clear and shadow-load enable taken out (it must fail on the writes
+that a register reset refuses), a four-state Icarus simulation in which no control output may be
 unknown after reset (and which must fail when the block is never reset), a
 four-state simulation of the synthesised netlist with each reset pin
 unknown across the edge that loads a register read by the other clock
-domain (and its failure one edge later and on a netlist with the load path
+domain, with the flip-flop that samples the register reset there settled
+to 1 and to 0 in turn (and its failure one edge later and on a netlist with the load path
 put back on the asynchronous reset), `signoff run` for the lock, design,
 bench, coverage and mutants, the flow through global placement and scan
 stitching with its floorplan and scan check (and that check's own failure
