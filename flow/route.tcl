@@ -39,12 +39,14 @@ report_corners $routed_report "After global route"
 # Only the repaired nets are routed again. Setup is mended by sizing alone:
 # with buffering the repair strung 32 rebuffer cells in a row on one
 # u_solver_b path (-0.60 ns before, -1.03 ns after), and such chains can't
-# be removed inside an incremental global route.
+# be removed inside an incremental global route. Nor are buffers removed:
+# a removal inside the incremental global route underflows the router's
+# edge usage (GRT-0228 or GRT-0229, a usage of 65533 to 65535).
 global_route -start_incremental
 
 set_max_transition $::env(REPAIR_SLEW) [current_design]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_buffer_removal
 set_max_transition 1.2 [current_design]
 
 detailed_placement

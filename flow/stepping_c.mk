@@ -89,7 +89,7 @@ C_VARIABLES          := C_REPAIR_SLEW C_CLOCK_BUFFERS C_CLOCK_LAYERS
 C_PLACED_INPUTS       = flow/place.tcl flow/common.tcl $(C_CONSTRAINTS) $(BUILD_DIR)/stitched.odb
 C_CTS_INPUTS          = flow/cts_c.tcl flow/clock_plan.tcl flow/clock_balance.tcl flow/clock_routed.tcl flow/hold.tcl flow/corners.tcl \
                         scripts/clock_report.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/placed.odb
-C_ROUTE_INPUTS        = flow/route_c.tcl flow/route.tcl flow/corners.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/cts.odb
+C_ROUTE_INPUTS        = flow/route.tcl flow/corners.tcl flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/cts.odb
 C_ECO_INPUTS          = flow/eco_c.tcl flow/macro_inputs.tcl flow/clock_plan.tcl flow/clock_balance.tcl flow/clock_routed.tcl \
                         flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py scripts/clock_slew.tcl flow/corners.tcl \
                         flow/common.tcl $(C_CONSTRAINTS) $(C_BUILD_DIR)/routed.odb
@@ -134,7 +134,7 @@ $(C_BUILD_DIR)/cts.odb: $(C_STAMP_DIR)/cts.hash
 	$(call c_run,flow/hold.tcl,hold_shift_fast,HOLD_MODE=shift HOLD_CORNER=fast HOLD_INPUT=hold_3 HOLD_OUTPUT=cts)
 
 $(C_BUILD_DIR)/routed.odb: $(C_STAMP_DIR)/routed.hash
-	$(call c_run,flow/route_c.tcl,routed)
+	$(call c_run,flow/route.tcl,routed)
 
 # c_eco_session(input, output, mode, corner, setup, antennas, clock, power):
 # extraction of the input in a session of its own, then one repair session
