@@ -6,13 +6,14 @@
 Record: Surviving Mutants
 ===========================
 
-``signoff run signoff/rmsc.toml --only coverage,mutants`` on the RTL of
-commit 0453b21 caught 26 of 30 mutants over all modules (bar 26) and 19 of
+``signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants``
+(``make signoff-function``, in the CI run of commit 788ec07) on the RTL of
+commit 69e76bb caught 26 of 30 mutants over all modules (bar 26) and 19 of
 20 in control logic (bar 14), and coverage passed its three items (99.8% of
 lines, 98.1% of branches). Ten more mutants were set aside by the tool's
 rule (idle SRAM pins, unused reads, scan mode). Five survived, the same five
-changes that survived on the frozen RTL of commit 8fcbfa0, where the write
-flag's mutant was number 7:
+changes that survived on the RTL of commit 0453b21 and on the frozen RTL of
+commit 8fcbfa0, where the write flag's mutant was number 7:
 
 ==========  =====================================================  ===========================================
 Mutant      Change                                                 Reason it survives
