@@ -68,7 +68,8 @@ ROUTE_VARIABLES     := $(CORNER_VARIABLES) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_AD
 ECO_VARIABLES       := $(CORNER_VARIABLES) RCX_RULES SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT_METAL2 \
                        ROUTING_ADJUSTMENT_METAL3 ROUTING_ADJUSTMENT_UPPER REPAIR_SLEW MAX_WIRE_LENGTH \
                        ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_LIMIT_MARGIN ECO_PROTECT_SLACK ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN \
-                       CLOCK_BUFFERS CTS_DELAY_CELLS CTS_DELAY_ESTIMATES CTS_CLOCK_WIRE_LENGTH ECO_CLOCK_WINDOW ECO_CLOCK_SLEW
+                       CLOCK_BUFFERS CTS_DELAY_CELLS CTS_DELAY_ESTIMATES CTS_CLOCK_WIRE_LENGTH ECO_CLOCK_WINDOW ECO_CLOCK_SLEW \
+                       ECO_MACRO_INPUT_SLEW ECO_MACRO_INPUT_BUFFER ECO_MACRO_STRONG_DRIVER
 FINISH_VARIABLES    := $(CORNER_VARIABLES) FILL_CELLS DECAP_CELLS RCX_RULES
 GDS_VARIABLES       := TECH_LEF CELL_LEF MACRO_LEFS STDCELL_GDS MACRO_GDS LAYER_MAP KLAYOUT_TECH GDS_ALLOW_EMPTY
 
@@ -83,7 +84,7 @@ STITCH_INPUTS    = flow/stitch.tcl flow/check_constraints.tcl $(COMMON_TCL) $(BU
 PLACED_INPUTS    = flow/place.tcl $(COMMON_TCL) $(BUILD_DIR)/stitched.odb
 CTS_INPUTS       = flow/cts.tcl flow/clock_balance.tcl flow/hold.tcl flow/corners.tcl scripts/clock_report.tcl $(COMMON_TCL) $(BUILD_DIR)/placed.odb
 ROUTE_INPUTS     = flow/route.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/cts.odb
-ECO_INPUTS       = flow/eco.tcl flow/clock_balance.tcl flow/clock_routed.tcl flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
+ECO_INPUTS       = flow/eco.tcl flow/macro_inputs.tcl flow/clock_balance.tcl flow/clock_routed.tcl flow/clock_wires.tcl flow/extract.tcl scripts/scale_spef.py flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/routed.odb
 FINISH_INPUTS    = flow/finish.tcl flow/corners.tcl $(COMMON_TCL) $(BUILD_DIR)/eco.odb
 GDS_INPUTS       = $(FINAL_DIR)/$(TOP).def
 

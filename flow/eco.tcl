@@ -18,6 +18,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_routed.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
 
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
@@ -131,6 +132,22 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 
 if {[llength $protected] > 0} {
   unset_dont_touch $protected
+}
+
+# SRAM input nets whose slew at the SRAM pin is over ECO_MACRO_INPUT_SLEW
+# get a buffer after their driver (flow/macro_inputs.tcl). The hold repair
+# above comes after repair_design, and in build rel15 it left a delay cell
+# driving u_raw5/u_macro/A_DIN[1] at 0.620 ns against the SRAMs' limit of
+# 0.595 ns at the slow corner. In the slow sessions only, whose corner
+# that limit binds.
+if {$corner eq "slow"} {
+  set macro_buffers [buffer_macro_inputs $::env(ECO_MACRO_INPUT_SLEW) $::env(ECO_MACRO_INPUT_BUFFER) \
+    [list $::env(ECO_MACRO_INPUT_BUFFER) $::env(ECO_MACRO_STRONG_DRIVER)]]
+  set line "SRAM input nets over $::env(ECO_MACRO_INPUT_SLEW) ns: $macro_buffers buffers inserted"
+  utl::info FLW 210 $line
+  set channel [open $eco_report a]
+  puts $channel $line
+  close $channel
 }
 
 if {$corner eq "slow" && $mode eq "func"} {

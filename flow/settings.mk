@@ -193,6 +193,14 @@ ECO_CLOCK_WINDOW        := 0.24
 # sizes leaf buffers, about 105 ps at the typical corner against the
 # clocks check's 150 ps
 ECO_CLOCK_SLEW          := 0.16
+# SRAM input nets: the slew (ns) at the SRAM pin at the slow corner on the
+# extraction over which a slow session, after its hold repair, puts the
+# given buffer after the net's driver (flow/macro_inputs.tcl), about 0.1 ns
+# inside the SRAMs' own limit of 0.595 ns; drivers of the strong master
+# are left as they are
+ECO_MACRO_INPUT_SLEW    := 0.50
+ECO_MACRO_INPUT_BUFFER  := sg13g2_buf_8
+ECO_MACRO_STRONG_DRIVER := sg13g2_buf_16
 
 # ---------------------------------------------------------------------------
 # Finish
