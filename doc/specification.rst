@@ -857,8 +857,9 @@ for two defects in every stepping:
   synthesised netlist shows both.
 
 Builds rel13 and rel14 implement that RTL, rel14 in the frozen outline.
-A second change mends a defect of the first. In the two ``aclk`` edges
-between an assertion of ``axil_rst_n`` and the delayed reset, the copies
+A second change, at commit 69e76bb and implemented by build rel15, mends
+a defect of the first. In the two ``aclk`` edges between an assertion of
+``axil_rst_n`` and the delayed reset, the copies
 of the write flags still took a write that the port refused: CTRL or
 EPSILON loaded and reached a frame whose ``pix_sof`` came in the next four
 ``clk`` cycles, and a STATUS write cleared STATUS. The register file now
@@ -909,12 +910,21 @@ at fast). Five sessions run in turn, each on a fresh extraction:
 ======  =====  ======  =========================================
 Order   Mode   Corner  Repair
 ======  =====  ======  =========================================
-1       func   slow    slew and load, setup, hold
+1       func   slow    slew and load, setup, hold; SRAM inputs
 2       func   fast    hold, slow-critical nets untouched
-3       shift  slow    hold
+3       shift  slow    hold; SRAM inputs
 4       shift  fast    hold
-5       func   slow    setup, slew and load, hold; antennas
+5       func   slow    setup, slew and load, hold; SRAM inputs;
+                       antennas
 ======  =====  ======  =========================================
+
+The slow sessions end their repair with the SRAM input nets: a net whose
+slew at an SRAM pin is over 0.50 ns on the session's parasitics, about
+0.1 ns inside the SRAMs' own limit of 0.595 ns at the slow corner, gets an
+``sg13g2_buf_8`` after its driver (``flow/macro_inputs.tcl``). The hold
+repair comes after the slew repair in each session, and in build rel15
+the first session's hold repair put an ``sg13g2_dlygate4sd3_1`` on the net
+of ``u_raw5/u_macro/A_DIN[1]``, which then read 0.620 ns at sign-off.
 
 Nets that a session changes are estimated from their placement, and every
 other net keeps its extracted parasitics. Without an estimate the resizer
