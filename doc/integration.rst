@@ -196,17 +196,15 @@ sign-off takes it, and no derates or uncertainty. The setup and hold of
 every input and the clock-to-output of every output must agree within
 20 ps. The arcs of ``rst_n``, ``axil_rst_n`` and the scan ports follow from
 their bounds in the functional constraints and are not compared. The
-largest differences are given below, for stepping A from the views of
-build rel14 and for stepping B from those of build rel12 (release 1.1),
-whose B views are the last built. All 227 checks of each model agree
-within 20 ps. The check's own failure test, which compares the
+largest differences are given below, from the views of build rel15.
+All 227 checks of each model agree within 20 ps. The check's own failure test, which compares the
 fast model at the slow corner, writes its reports to a folder of its own.
 
 ==========  ==========  ==========  ==========
 Stepping    slow        typical     fast
 ==========  ==========  ==========  ==========
-A (rel14)   11 ps       7 ps        5 ps
-B (rel12)   9 ps        5 ps        3 ps
+A (rel15)   11 ps       7 ps        5 ps
+B (rel15)   11 ps       7 ps        5 ps
 ==========  ==========  ==========  ==========
 
 8.3 Model Limits
@@ -214,7 +212,7 @@ B (rel12)   9 ps        5 ps        3 ps
 
 The following points must be kept in mind when the models are used. The
 figures below were read by ``make check-views`` on the views and final
-databases of build rel12 (release 1.1).
+databases of build rel15.
 
 * The register clock is made inside the block, so the model relates the
   AXI4-Lite ports to ``clk``. At chip level these arcs need a multicycle
@@ -226,17 +224,17 @@ databases of build rel12 (release 1.1).
 * Each output arc holds the longest clock-to-output of each edge. On the
   AXI4-Lite handshake outputs the design's shortest clock-to-output is
   shorter than the model's by the amounts below, as ``make check-views``
-  shows them for stepping A. Stepping B's agree within 2 ps. Hold on these outputs
+  shows them for stepping A. Stepping B's agree within 1 ps. Hold on these outputs
   must be checked from the flat netlist and parasitics.
 
 ==================  ==========  ==========  ==========
 Output              slow        typical     fast
 ==================  ==========  ==========  ==========
-``s_axil_awready``  0.898 ns    0.505 ns    0.312 ns
-``s_axil_wready``   0.898 ns    0.505 ns    0.312 ns
-``s_axil_arready``  0.775 ns    0.439 ns    0.266 ns
-``s_axil_bvalid``   0.594 ns    0.343 ns    0.215 ns
-``s_axil_rvalid``   0.607 ns    0.349 ns    0.217 ns
+``s_axil_awready``  1.060 ns    0.609 ns    0.376 ns
+``s_axil_wready``   1.060 ns    0.609 ns    0.376 ns
+``s_axil_arready``  0.797 ns    0.460 ns    0.290 ns
+``s_axil_bvalid``   0.692 ns    0.381 ns    0.226 ns
+``s_axil_rvalid``   0.719 ns    0.413 ns    0.260 ns
 ==================  ==========  ==========  ==========
 
 * Input hold includes the block's clock insertion delay, which the chip's

@@ -92,6 +92,9 @@ ct-5          2          route C   -0.442    -5.075    not read   running  41,56
 rel14-a       2          GDS       +0.122    0.000     0          clean    41,569    53.12%
 rel14-b       2          ECO (B)   not read  not read  0          running  41,569    53.12%
 rel14-c       2          ECO (C)   +0.017    0.000     0          stopped  41,569    53.12%
+rel15-a1      2          GDS       +0.117    0.000     0          stopped  41,546    53.12%
+rel15-a       2          GDS       +0.113    0.000     0          clean    41,546    53.12%
+rel15-b       2          GDS (B)   +0.096    0.000     0          clean    41,546    53.12%
 ============  =========  ========  ========  ========  =========  =======  ========  ===========
 
 The limit at placement is -0.485 ns (5% of the period) in functional mode.
@@ -153,7 +156,12 @@ repair on the global routes) (*Record: Release 1.2 Build (rel13)*).
 rel14-a to rel14-c are the build with the outline fixed at the RTL freeze
 (rel14-a's setup from ``make timing-figures``, rel14-c's after the clock
 session's repair on estimates, before its route) (*Record: Release 1.2
-Build (rel14)*). "dr" marks the router's own count.
+Build (rel14)*). rel15-a1 is the first final database of build rel15
+(the RTL of commit 69e76bb), which failed sign-off's electrical check on
+one SRAM input pin, its setup from ``make timing-figures``; rel15-a and
+rel15-b are the same build after the ECO stage of commit ebf0749, with
+sign-off's setup (*Record: Release 1.2 Build (rel15)*). "dr" marks the
+router's own count.
 
 2. Records
 ==========
@@ -175,5 +183,6 @@ c-1 to c-3 and trials ct-1 to ct-4, and *Record: Release 1.1 Build
 (rel11)* and *Record: Release 1.1 Build (rel12)* for the release 1.1
 builds, and *Record: Release 1.2 Build (rel13)* for the build of the
 mended RTL and trial ct-5, and *Record: Release 1.2 Build (rel14)* for
-its second build. The mutants that the
+its second build, and *Record: Release 1.2 Build (rel15)* for the build of
+the RTL of commit 69e76bb. The mutants that the
 testbench leaves are in *Record: Surviving Mutants*.

@@ -15,7 +15,7 @@ stepping B's margins, that drops into A's place on the chip.
 
 ![Routed block](runs/routed_layout.png)
 
-The picture shows the routed block of stepping A from build rel14: the
+The picture shows the routed block of stepping A from build rel15: the
 SRAM stacks on the west and east sides, each macro's pins facing south
 into its own channel with its capture registers under the pins, and the
 logic in the centre column.
@@ -25,26 +25,37 @@ logic in the centre column.
 Commit 0453b21 mends two defects of the RTL, found in every stepping: the
 discard after an error ended 6 clocks short of 6 line periods, and a reset
 assertion could reach the load enables and data of the registers that the
-other clock domain reads (*rmsc Specification*, section 11). Each has a
-test in CI that fails on the RTL before the mend. Build rel14 (*Record:
-Release 1.2 Build (rel14)*) is stepping A from the mended RTL, by the flow
-from an empty build folder at commit a1a2356. That commit keeps the
-outline frozen at the RTL freeze and sizes up slow clock leaves in the
-first ECO session, the two causes of build rel13's failures.
+other clock domain reads. Commit 69e76bb mends a defect of that mend: in
+the two register-clock edges after an assertion of `axil_rst_n`, a write
+that the port refused still reached a frame or cleared STATUS. The
+register file now gates its STATUS clear and its ready to the core with
+the register reset synchroniser's output sampled at each edge (*rmsc
+Specification*, sections 5 and 11). Each mend has a test in CI that fails
+on the RTL before it (`make test-unit-regs` for the last).
 
-- Stepping A (rel14): **SIGNOFF PASS**, 29 checks, recorded in `runs/signoff.csv`: setup +0.122 ns, hold +0.033 ns, power 64.13 mW, die 4.496e+06 um2 in the frozen outline, worst register clock-pin slew 143.82 ps at typical. `signoff run --release` has not been run.
-- Stepping B (rel14): its ECO on rel14's A was running at the landing, and its recorded sign-off with B's locked limits (60 ps, 0.8 ns) has not been run. Release 1.1's B (old RTL) is the last signed-off B.
-- Stepping C: not signed off. In rel14 its routing stage ended with no
-  router violation, and its first ECO session and clock session ran; the
-  later sessions had not run at the landing, so C has no final database.
+Build rel15 (*Record: Release 1.2 Build (rel15)*) is steppings A and B of
+the RTL of commit 69e76bb, by the flow of commit ebf0749, in one build
+folder that started empty, at 12 threads for stepping A's stages and 8
+for stepping B's ECO. Two flow changes came from its stops: no buffer
+removal in the setup repair on the global routes (4e8a803, after
+GRT-0228), and buffers on SRAM input nets over 0.50 ns of slew in the
+slow ECO sessions (ebf0749, after an electrical failure at 0.6195 ns
+against the SRAMs' 0.5952 ns).
+
+- Stepping A (rel15): **SIGNOFF PASS**, 29 checks, recorded in `runs/signoff.csv`: setup +0.1134 ns, hold +0.0263 ns, power 63.79 mW, IR drop 0.091%, die 4.496e+06 um2 in the frozen outline, worst register clock-pin slew 87.12 ps at typical, DRC clean.
+- Stepping B (rel15): **SIGNOFF PASS**, 30 checks, with stepping B's locked limits (60 ps of hold uncertainty on every clock, 0.8 ns transitions), recorded in `runs/signoff.csv`: setup +0.0962 ns, hold +0.0394 ns, worst core transition 0.7983 ns, frozen 7 of 7 against A, ECO cells 0.135%, hold buffers 0.120% of the cell area.
+- `signoff run --release` has not been run on rel15.
+- Stepping C: not signed off, and not built from the RTL of commit
+  0453b21 or 69e76bb to a final database. In rel14 its routing stage
+  ended with no router violation, and its first ECO session and clock
+  session ran; the later sessions had not run, so C has no final database.
 
 Release 1.1 (build rel12, commit d6e9259) is the last release of
 steppings A and B that passed `signoff run --release` (*Record: Release
 1.1 Build (rel12)*). It implements the RTL before commit 0453b21, with
-both defects. Stepping B's sign-off now reads stepping B's own locked
-limits (60 ps of hold uncertainty on every clock and 0.8 ns transitions);
-release 1.1's B figures were measured at those margins only because B's
-constraints set them.
+the defects above, and its B figures were measured at 60 ps and 0.8 ns
+only because B's constraints set them, while its sign-off read stepping
+A's limits.
 
 Stepping C's figures below are run c-2's (from route-q2-i's stitched
 database through GDS, *Record: Stepping C*) unless a build or trial is
@@ -84,53 +95,61 @@ Open points and known weaknesses:
   with segments missing. Steppings A and B route every clock net again in
   each ECO session; stepping C holds the clock wires it keeps FIXED
   instead (*rmsc Specification*, section 12.3).
-- Stepping A's skew of ``clk`` at the slow corner is 0.299 ns in rel14,
-  1 ps inside the project's 0.30 ns target (own clock report).
-- The clock pins of ``u_raw0`` and ``u_raw2`` read 0.295 and 0.264 ns of
-  slew at the typical corner in rel14, each about 300 um from an
+- Stepping A's skew of ``clk`` at the slow corner is 0.285 ns in rel15
+  (own clock report; sign-off 0.283 ns), 15 ps inside the project's
+  0.30 ns target.
+- The clock pins of ``u_raw0`` and ``u_raw2`` read 0.294 and 0.250 ns of
+  slew at the typical corner in rel15, each about 300 um from an
   ``sg13g2_buf_16`` of the tree builder. Sign-off's clocks check reads
   register and clock-gate pins only, and its electrical check holds these
   pins to the SRAMs' own Liberty limits. The flow puts no buffer beside
   them (commit fc36d0e).
+- The flip-flop that gates the register file's STATUS clear and its
+  ready to the core samples an asynchronous assertion of `axil_rst_n`.
+  If it goes metastable, it has one `clk` period, less the gate and the
+  shadow-load enable path, to settle before the core's next edge; the
+  four-state simulation settles it by hand to 0 and to 1.
+- Stepping A's own timing figures agree with sign-off's within 8 ps in
+  rel15 (1 ps in rel14); the cause of the larger difference was not
+  looked into.
 - The decap amount rests on an assumed droop, and read buffers remain on
   the SRAM outputs (their 466 cells take under 0.1 mW).
 
-Figures and runs: stepping A from build rel14 (commit a1a2356, the
-mended RTL in the frozen outline); stepping B from build rel12 (release
-1.1, commit d6e9259, the old RTL) where rel14's B had not ended; stepping
-C from run c-2 unless a build or trial is named.
+Figures and runs: steppings A and B from build rel15 (the RTL of commit
+69e76bb, the flow of commit ebf0749); stepping C from run c-2 unless a
+build or trial is named.
 Figures marked (own) are the project's checks (`make timing-figures` for
 A, `make hold-area-b` for B, `make check-clock-c`, `make
 compare-models-c`, `make power-breakdown` and the ECO stage's slew report
 for C); the others are sign-off's, recorded in `runs/signoff.csv`.
 
-| Target | Requirement | Stepping A (rel14) | Stepping B (rel14, rel12 where named) | Stepping C (c-2; builds and trials where named) |
+| Target | Requirement | Stepping A (rel15) | Stepping B (rel15) | Stepping C (c-2; builds and trials where named) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (rel14); rel12 (release 1.1, old RTL): PASS, 29 checks | rel14: ECO running at the landing, sign-off not run; rel12 (old RTL, A's limits read): PASS, 30 checks | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
-| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1224 ns (sign-off); +0.122 ns (own) | rel12: +0.114 ns | +0.0381 ns (c-2) |
-| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.129 / +0.080 / +0.033 ns, shift +0.181 / +0.112 / +0.046 ns at slow / typical / fast (sign-off); own within 1 ps | rel12: +0.051 ns worst, at 60 ps set by B's constraints | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, with B's locked limits | c-2: FAIL: electrical; 29 checks passed. rel11, rel12: no final database |
+| Setup, slow corner, 5% OCV | met at 103 MHz (9.708 ns) | +0.1134 ns (sign-off); +0.117 ns (own) | +0.0962 ns | +0.0381 ns (c-2) |
+| Hold, both modes, every corner | met with 40 ps (A), 60 ps (B, C) | func +0.146 / +0.085 / +0.026 ns, shift +0.224 / +0.105 / +0.050 ns at slow / typical / fast (sign-off); own within 8 ps | func +0.223 / +0.110 / +0.039 ns, shift +0.226 / +0.110 / +0.046 ns, at 60 ps | func +0.189 / +0.113 / +0.052 ns, shift +0.189 / +0.113 / +0.052 ns (c-2) |
 | Throughput | 206 Mpixel/s | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench) | 206.02 Mpixel/s (bench, c-2) |
 | Latency | at most 30 clocks | 27 clocks for every pair (bench) | 27 clocks (bench) | 27 clocks (bench, c-2) |
-| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns at slow (own) | rel12: electrical passed at 0.8 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
-| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks passes: 143.82 ps worst (u_linebuf/capture_enable[3]), 0 of 6296 pins over; SRAM clock pins u_raw0, u_raw2 0.295, 0.264 ns (own, not read by the check) | A's tree, frozen | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
-| Clock skew, slow corner | 0.30 ns (project's target) | 0.299 ns (sign-off); 0.299 ns (own clock report, sinks 2.058 to 2.356 ns); 0.224 ns typical, 0.178 ns fast (own) | tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
-| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.235 ns (sign-off's mean clock arrival) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
+| Max transition | 1.2 ns (A), 0.8 ns (B, C) | electrical passes; 0 nets over 0.8 ns at slow (own); SRAM inputs worst 0.477 ns against 0.595 ns | electrical passes at 0.8 ns, worst 0.7983 ns | electrical fails (c-2): four SRAM data inputs over the macros' 0.595 ns limit, worst 0.731 ns |
+| Clock-pin slew at typical | 150 ps (clocks check); C: 120 ps after the clock session | clocks passes: 87.12 ps worst (u_linebuf/capture_enable[3]), 0 of 6296 pins over; SRAM clock pins u_raw0, u_raw2 0.294, 0.250 ns (own, not read by the check) | 87.12 ps; A's tree, frozen | clocks passes, 16 of 16 (c-2); 3 pins over 120 ps, worst 0.134 ns (c-2, own); after the first ECO session 2 pins, worst 0.144 ns (rel11, rel12, own); after the clock session none, worst 0.096 ns (trial ct-4, own) |
+| Clock skew, slow corner | 0.30 ns (project's target) | 0.283 ns (sign-off); 0.285 ns (own clock report, sinks 2.174 to 2.458 ns); 0.165 ns typical, 0.123 ns fast (own) | 0.289 ns (sign-off); tree frozen | 0.423 ns (c-2, sign-off's and own); run c-3 0.367 ns after its third ECO session; rel12 0.373 ns after the first ECO session; trial ct-4 0.272 ns after the clock session (own) |
+| Insertion delay at the port registers, slow | C: within 0.10 ns of A's | 2.317 ns (sign-off's mean clock arrival) | tree frozen | 2.446 ns, 0.024 ns from A's route-q2-i figure (c-2, own); 2.467 ns after rel12's first ECO session and 2.471 ns after trial ct-4's clock session (own) |
 | Port arcs of the timing models | C: within 30 ps of A's | - | - | 388, 434 and 495 of 508 arcs over 30 ps at slow, typical and fast (c-2, own) |
-| Workload power, typical corner | C: at most 54.5 mW | 64.13 mW (rel12: 64.19 mW) | rel12: 64.21 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
-| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um, the frozen outline (die 4.496e+06 um2, goals passes); 53.12% at the start, 57.57% routed | rel12: frozen passes | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
+| Workload power, typical corner | C: at most 54.5 mW | 63.79 mW | 63.82 mW | 50.71 mW (50.46 mW by class, own: tree 7.35) (c-2) |
+| Outline | 3:2, 53% starting utilization; C: A's | 2,596.80 x 1,731.24 um, the frozen outline (die 4.496e+06 um2, goals passes); 53.12% at the start, 57.48% routed | frozen passes, 7 of 7 | frozen against A (frozen passes, 5 of 5); 56.05% routed (c-2) |
 | Global-route overflow | none | 0 (routing passes) | frozen | 0 (A's placement stage) |
-| DRC, LVS, antennas | clean, no waiver | DRC pass (0 violations), LVS and antennas pass | rel12: clean | clean (c-2) |
-| Static IR drop per rail | 2% of the block's 3% | 0.104% (ir passes) | rel12: 0.125% | 0.096% (c-2) |
-| RTL against netlist | proved or matched | rtl passes, 7 of 7; equiv passes | rel12: equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
-| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | rel12: 61 added, 0.118%; hold buffers 987.03 um2, 0.103% (own) | - |
-| Cells | planned 31,000, corrected to 41,500 | 41569 synthesised | - | same synthesis |
-| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines, 98.1% branches; 86.7% and 95.0% of mutants | rel12: bench 14 of 14, coverage passes | bench 14 of 14, coverage and mutants pass (c-2) |
-| Stage figures against sign-off | within 20 ps at each corner | setup and hold of make timing-figures within 1 ps of sign-off's at each corner | - | not compared |
-| SRAM read slack, slow corner | positive | +1.081 (`u_coef0`) to +2.110 ns (own) | - | setup passes (sign-off) |
+| DRC, LVS, antennas | clean, no waiver | DRC pass (0 violations), LVS and antennas pass | DRC pass (0 violations), LVS and antennas pass | clean (c-2) |
+| Static IR drop per rail | 2% of the block's 3% | 0.091% (ir passes) | 0.091% | 0.096% (c-2) |
+| RTL against netlist | proved or matched | rtl passes, 7 of 7; equiv passes | equiv with A passes | rtl passes, 7 of 7; equiv passes (c-2) |
+| ECO size, hold-buffer area | B: 4% of instances, 8% of cell area | - | 70 added, 0.135%; hold buffers 1,143.07 um2, 0.120% (own) | - |
+| Cells | planned 31,000, corrected to 41,500 | 41,546 synthesised | - | route-q2-i's synthesis, RTL before commit 0453b21 (c-2) |
+| Testbench, coverage, mutants | every run; 90% | 14 of 14; 99.8% lines, 98.1% branches; 86.7% and 95.0% of mutants | bench 14 of 14, coverage and mutants pass | bench 14 of 14, coverage and mutants pass (c-2) |
+| Stage figures against sign-off | within 20 ps at each corner | setup and hold of make timing-figures within 8 ps of sign-off's at each corner | - | not compared |
+| SRAM read slack, slow corner | positive | +1.077 (`u_coef1`) to +2.209 ns (own) | - | setup passes (sign-off) |
 
 ## Release
 
-Release 1.1 is steppings A and B from build rel12; stepping C is not part of it, since it is not signed off.
+Release 1.1 is steppings A and B from build rel12; stepping C is not part of it, since it is not signed off. Build rel15's steppings A and B are signed off with `--record` and their views are built, but `signoff run --release` has not been run on them, so they are not yet a release.
 
 `make views` builds, for each stepping, the GDS, the LEF abstract,
 Liberty models of the functional mode at the slow, typical and fast
@@ -146,8 +165,8 @@ The views of the three steppings:
 
 | Stepping | Folder | Source | State |
 |---|---|---|---|
-| A | `build/rmsc/views/` | `make views` | built in rel14; A's models against the design (the first half of `make check-views`): 227 of 227 checks within 20 ps, largest 11, 7 and 5 ps at slow, typical and fast |
-| B | `build/rmsc_b/views/` | `make views-b` | not built in rel14; rel12's (old RTL): 227 of 227 checks within 20 ps, largest 9, 5 and 3 ps |
+| A | `build/rmsc/views/` | `make views` | built in rel15; 227 of 227 checks of each model within 20 ps (`make check-views`), largest 11, 7 and 5 ps at slow, typical and fast |
+| B | `build/rmsc_b/views/` | `make views-b` | built in rel15; 227 of 227 checks of each model within 20 ps, largest 11, 7 and 5 ps |
 | C | `build/rmsc_c/views/` | `make views-c` | not built by rel11 to rel14; c-2's slow model misses 20 ps on 8 of 227 checks, and its port arcs are not within 30 ps of A's |
 
 ## Documents
@@ -191,7 +210,7 @@ stitching with its floorplan and scan check (and that check's own failure
 on a rotated macro), a flush of every scan chain of the stitched netlist in
 Icarus (and its failure on a chain broken at one flip-flop), and
 `signoff run --early` on the placed database.
-It took about 8 minutes from a clean checkout on 8 threads.
+It took about 10 minutes from a clean checkout on 8 threads.
 
 Other targets:
 
