@@ -57,7 +57,7 @@ The first review's findings are listed with their cover.
      - outline from too small a cell area
      - serious
      - outline sized from the synthesised area with scan flops and the macros, then fixed at the RTL freeze (the floorplan script takes DIE_WIDTH and DIE_HEIGHT)
-     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h), 57.52% (route-q2-i); the mended RTL in the frozen outline: 53.12% at the start (rel14)
+     - utilization script on the floorplan: 52.99% at the start, 57.52% after routing (route-q2-e); 53.09% at the start after synthesis kept every register, 57.53% after routing (route-q2-h), 57.52% (route-q2-i); the mended RTL in the frozen outline: 53.12% at the start (rel14, and rel15 for the RTL of commit 69e76bb)
    * - DR7
      - two macros on one 60 um channel overflow
      - serious

@@ -646,13 +646,13 @@ of every later stepping. The floorplan script sets the die from the
 DIE_WIDTH and DIE_HEIGHT settings and insets the core by the margins. The
 starting utilization then follows the netlist, and the floorplan check
 holds it within 0.5 points of 53%. The table gives the floorplan of the
-mended RTL of commit 0453b21 (build rel14), with the frozen netlist's
+RTL of commit 69e76bb (build rel15), with the frozen netlist's
 figures (route-q2-f) in parentheses.
 
 ===============================  ==============================
 Item                             Value (DIV_QBITS = 2)
 ===============================  ==============================
-standard-cell area, scan flops   759,952 um2 (758,612 um2)
+standard-cell area, scan flops   759,784 um2 (758,612 um2)
 macro area                       1,578,609 um2
 die                              2,596.80 x 1,731.24 um
 core                             2,576.64 x 1,708.56 um
